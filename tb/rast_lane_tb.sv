@@ -1,0 +1,624 @@
+`timescale 1ns / 1ps
+
+module rast_lane_tb;
+
+  localparam int CAPSULE_LATENCY = 28;
+  localparam int QUAD_LATENCY = 49;
+  localparam int THIRD_PASS_CYCLES = QUAD_LATENCY - CAPSULE_LATENCY;
+  localparam int MAX_REQUESTS = 1024;
+  localparam int PROFILE_WORDS = 32;
+  localparam real RING_PERIOD_NS = 4.0;
+  localparam int RING_RESET_CYCLES = 8;
+  localparam int OWN_RESET_CYCLES = 8;
+  localparam int OTHER_CLOCK_CYCLES = 3;
+  localparam int NODE_TOP = 16;
+  localparam int NODE_ALL = 31;
+  localparam int STATUS_ADDRESS = 2;
+  localparam int TAKEN = 0;
+  localparam int REFUSED = 1;
+  localparam int BUSY = 2;
+  localparam int RING_REPLY_CYCLES = 24;
+  localparam int IDLE_PROBES = 40;
+  localparam real WATCHDOG_NS = 200000.0;
+  localparam int MAX_ERRORS = 10;
+
+  real period_ns = 0.8889;
+  string test_name = "random_a";
+  string case_name = "";
+  int core_reset_cycles;
+  int errors = 0;
+
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic [1:0] lane_x = 2'd0;
+  logic [1:0] lane_y = 2'd0;
+  logic eval_valid = 1'b0;
+  logic eval_quad = 1'b0;
+  logic [212:0] eval_data = '0;
+  logic cov_valid;
+  logic [7:0] cov;
+  logic ring_in_valid = 1'b0;
+  logic [31:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic [31:0] ring_out_data;
+  logic [2:0] scan_out;
+
+  rast_lane dut (
+    .clk(clk),
+    .ring_clk(ring_clk),
+    .rst_n(rst_n),
+    .ring_rst_n(ring_rst_n),
+    .lane_x(lane_x),
+    .lane_y(lane_y),
+    .eval_valid(eval_valid),
+    .eval_quad(eval_quad),
+    .eval_data(eval_data),
+    .cov_valid(cov_valid),
+    .cov(cov),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(3'b000),
+    .scan_out(scan_out)
+  );
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #1.3;
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  int cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // vectors
+  logic [219:0] requests [MAX_REQUESTS];
+  logic [8:0] expected [MAX_REQUESTS];
+  logic [32:0] profile [PROFILE_WORDS];
+  int request_count;
+
+  // results
+  int pending_cov [int];
+  int pending_request [int];
+  bit quad_issued [int];
+  int phase_base = 0;
+  bit checking = 1'b0;
+
+  // ring
+  logic [31:0] ring_words [$];
+  bit ring_checking = 1'b0;
+
+  function automatic void finish_bench();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d errors in test %s", errors, test_name);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("ERROR at %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
+    if (errors >= MAX_ERRORS) finish_bench();
+  endfunction
+
+  initial begin
+    #(WATCHDOG_NS);
+    fail("watchdog expired");
+    finish_bench();
+  end
+
+  function automatic logic [212:0] random_data();
+    logic [223:0] bits;
+    for (int i = 0; i < 7; i++) bits[32 * i +: 32] = $urandom;
+    return bits[212:0];
+  endfunction
+
+  function automatic int own_index();
+    return int'({lane_y, lane_x});
+  endfunction
+
+  function automatic logic [31:0] ring_header(input bit write, input int node, input int address, input bit blocked);
+    logic [31:0] header = '0;
+    header[31] = write;
+    header[28:24] = node[4:0];
+    header[23:16] = address[7:0];
+    header[3] = blocked;
+    return header;
+  endfunction
+
+  task automatic load_case(input string name);
+    string folder = {"tests/cases/lane/", name, "/"};
+    int count = 0;
+    for (int i = 0; i < MAX_REQUESTS; i++) begin
+      requests[i] = {1'b1, 219'd0};
+      expected[i] = 9'h100;
+    end
+    for (int i = 0; i < PROFILE_WORDS; i++) profile[i] = {1'b1, 32'd0};
+    $readmemh({folder, "requests.hex"}, requests);
+    $readmemh({folder, "expected.hex"}, expected);
+    $readmemh({folder, "profile.hex"}, profile);
+    while (count < MAX_REQUESTS && !requests[count][219]) count++;
+    request_count = 0;
+    while (request_count < MAX_REQUESTS && !expected[request_count][8]) request_count++;
+    if (request_count == 0 || request_count != count) fail($sformatf("%s: %0d requests, %0d results", name, count, request_count));
+    for (int i = 0; i < PROFILE_WORDS; i++) begin
+      if (profile[i][32]) fail($sformatf("%s: profile word %0d missing", name, i));
+    end
+    case_name = name;
+  endtask
+
+  // result checker
+  always @(negedge clk) begin
+    if (checking) begin
+      if (pending_cov.exists(cycle)) begin
+        if (cov_valid !== 1'b1) begin
+          fail($sformatf("%s request %0d: no result", case_name, pending_request[cycle]));
+        end else if (cov !== pending_cov[cycle][7:0]) begin
+          fail($sformatf("%s request %0d: cov %0d, expected %0d", case_name, pending_request[cycle], cov, pending_cov[cycle]));
+        end
+        pending_cov.delete(cycle);
+        pending_request.delete(cycle);
+      end else if (cov_valid !== 1'b0) begin
+        fail("cov_valid without a request");
+      end
+    end
+  end
+
+  // ring monitor
+  always @(negedge ring_clk) begin
+    if (ring_checking) begin
+      if (ring_out_valid === 1'b1) ring_words.push_back(ring_out_data);
+      else if (ring_out_valid !== 1'b0) fail("ring_out_valid unknown");
+    end
+  end
+
+  // evaluation requests
+  task automatic drive_idle();
+    eval_valid = 1'b0;
+    eval_quad = 1'($urandom);
+    eval_data = random_data();
+  endtask
+
+  function automatic bit issue_allowed(input bit quad, input int issue);
+    if (quad) return (issue - phase_base) % 3 == 0;
+    return !quad_issued.exists(issue - THIRD_PASS_CYCLES);
+  endfunction
+
+  // A request is issued in the cycle in which eval_valid is high at the lane input. Its result
+  // is due the latency later, which counts the lane's own input and output registers.
+  task automatic drive_request(input int index);
+    int issue = cycle;
+    bit quad = requests[index][213];
+    int due = issue + (quad ? QUAD_LATENCY : CAPSULE_LATENCY);
+    eval_valid = 1'b1;
+    eval_quad = quad;
+    eval_data = requests[index][212:0];
+    pending_cov[due] = int'(expected[index][7:0]);
+    pending_request[due] = index;
+    if (quad) quad_issued[issue] = 1'b1;
+  endtask
+
+  task automatic drain();
+    int waited = 0;
+    while (pending_cov.size() != 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > QUAD_LATENCY + 4) begin
+        fail($sformatf("%0d results never checked", pending_cov.size()));
+        pending_cov.delete();
+        pending_request.delete();
+      end
+    end
+  endtask
+
+  // rst_n is low from this cycle on, so every request in flight is dropped and no result is due
+  // in a later cycle. The lane registers rst_n at its pin, so its reset ends one cycle after the
+  // pin rises. The task returns in the first cycle after that, in which a request must be taken.
+  task automatic core_reset(input int length, input bit garbage);
+    int dues [$];
+    rst_n = 1'b0;
+    foreach (pending_cov[due]) dues.push_back(due);
+    foreach (dues[i]) begin
+      if (dues[i] > cycle) begin
+        pending_cov.delete(dues[i]);
+        pending_request.delete(dues[i]);
+      end
+    end
+    quad_issued.delete();
+    for (int n = 0; n < length; n++) begin
+      drive_idle();
+      if (garbage) eval_valid = 1'($urandom);
+      @(negedge clk);
+    end
+    rst_n = 1'b1;
+    drive_idle();
+    @(negedge clk);
+    phase_base = cycle;
+  endtask
+
+  task automatic set_strap(input logic [3:0] index);
+    drain();
+    @(negedge clk);
+    {lane_y, lane_x} = index;
+    repeat (2) @(negedge clk);
+  endtask
+
+  task automatic run_requests(input int first, input int last, input int gap_percent, input int reset_at);
+    int index = first;
+    while (index < last) begin
+      @(negedge clk);
+      drive_idle();
+      if (int'(requests[index][217:214]) != own_index()) begin
+        set_strap(requests[index][217:214]);
+      end else if (index == reset_at) begin
+        core_reset(core_reset_cycles, 1'b1);
+        drive_request(index);
+        index++;
+      end else if ($urandom_range(99) >= gap_percent && issue_allowed(requests[index][213], cycle)) begin
+        drive_request(index);
+        index++;
+      end
+    end
+    @(negedge clk);
+    drive_idle();
+    drain();
+  endtask
+
+  // ring packets
+  task automatic ring_drive(input logic [31:0] word);
+    ring_in_valid = 1'b1;
+    ring_in_data = word;
+  endtask
+
+  task automatic ring_word(input logic [31:0] word);
+    @(negedge ring_clk);
+    ring_drive(word);
+  endtask
+
+  task automatic ring_idle(input int cycles);
+    repeat (cycles) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b0;
+      ring_in_data = $urandom;
+    end
+  endtask
+
+  task automatic ring_send(input logic [31:0] header, input logic [31:0] data, input int gap);
+    ring_word(header);
+    ring_idle(gap);
+    ring_word(data);
+  endtask
+
+  task automatic ring_receive(output logic [31:0] word);
+    int waited = 0;
+    word = '0;
+    while (ring_words.size() == 0) begin
+      @(negedge ring_clk);
+      waited++;
+      if (waited > RING_REPLY_CYCLES) begin
+        fail("ring packet did not return");
+        return;
+      end
+    end
+    word = ring_words.pop_front();
+  endtask
+
+  task automatic ring_answer(input logic [31:0] header, input logic [31:0] data, output logic [2:0] status);
+    logic [31:0] returned_header;
+    logic [31:0] returned_data;
+    ring_receive(returned_header);
+    ring_receive(returned_data);
+    if (returned_header[31:3] !== header[31:3]) fail($sformatf("ring header %08h returned as %08h", header, returned_header));
+    if (returned_data !== data) fail($sformatf("ring data %08h returned as %08h", data, returned_data));
+    status = returned_header[2:0];
+  endtask
+
+  task automatic ring_transfer(input logic [31:0] header, input logic [31:0] data, input int gap, output logic [2:0] status);
+    ring_send(header, data, gap);
+    ring_idle(1);
+    ring_answer(header, data, status);
+  endtask
+
+  task automatic expect_status(input logic [2:0] status, input logic [2:0] wanted, input string what);
+    if (status !== wanted) fail($sformatf("%s: status busy/refused/taken %03b, expected %03b", what, status, wanted));
+  endtask
+
+  task automatic probe(output logic [2:0] status);
+    ring_transfer(ring_header(0, NODE_TOP, STATUS_ADDRESS, 0), $urandom, 0, status);
+    if (status[TAKEN] || status[REFUSED]) fail("lane answered a top register read");
+  endtask
+
+  task automatic wait_idle();
+    logic [2:0] status;
+    for (int n = 0; n < IDLE_PROBES; n++) begin
+      probe(status);
+      if (!status[BUSY]) return;
+    end
+    fail("ring handshake never closed");
+  endtask
+
+  task automatic write_register(input int node, input int address, input logic [31:0] value);
+    logic [2:0] status;
+    wait_idle();
+    ring_transfer(ring_header(1, node, address, 0), value, $urandom_range(2), status);
+    expect_status(status, 3'b001, $sformatf("write of address %0d", address));
+  endtask
+
+  task automatic load_profile(input int first);
+    for (int address = first; address < PROFILE_WORDS; address++) begin
+      write_register(address % 3 == 0 ? NODE_ALL : own_index(), address, profile[address][31:0]);
+    end
+    wait_idle();
+  endtask
+
+  task automatic untaken_write(input logic [31:0] header, input string what);
+    logic [2:0] status;
+    wait_idle();
+    ring_transfer(header, $urandom, $urandom_range(1), status);
+    if (status[TAKEN] || status[BUSY]) fail($sformatf("%s: status busy/refused/taken %03b", what, status));
+    probe(status);
+    if (status[BUSY]) fail($sformatf("%s opened a handshake", what));
+  endtask
+
+  // ring_rst_n is low from the next ring cycle on. Words already in the lane may leave in the
+  // first two cycles and are dropped, later ones are errors. The lane registers ring_rst_n at
+  // its pin, so the task returns in the first cycle after the registered reset ends, in which
+  // a word must be taken as a header.
+  task automatic ring_reset(input int length);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_in_valid = 1'b0;
+    for (int n = 1; n <= length; n++) begin
+      @(negedge ring_clk);
+      ring_in_data = $urandom;
+      ring_in_valid = 1'($urandom);
+
+      // after the monitor has taken this cycle's word
+      #0.1;
+      if (n > 2 && ring_words.size() != 0) fail("ring word during ring reset");
+      ring_words.delete();
+    end
+    ring_rst_n = 1'b1;
+    ring_in_valid = 1'b0;
+    @(negedge ring_clk);
+  endtask
+
+  task automatic start_resets();
+    fork
+      begin
+        repeat (core_reset_cycles) @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (RING_RESET_CYCLES) @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+    join
+    checking = 1'b1;
+    ring_checking = 1'b1;
+    phase_base = cycle;
+  endtask
+
+  function automatic int group_end(input int first);
+    int index = first;
+    while (index < request_count && requests[index][217:214] == requests[first][217:214]) index++;
+    return index;
+  endfunction
+
+  task automatic start_case(input string name);
+    load_case(name);
+    set_strap(requests[0][217:214]);
+    load_profile(0);
+  endtask
+
+  // runs
+  task automatic run_vectors(input int gap_percent);
+    start_case(test_name);
+    run_requests(0, request_count, gap_percent, -1);
+  endtask
+
+  task automatic run_ring();
+    logic [2:0] status [3];
+    logic [31:0] headers [3];
+    logic [31:0] data [3];
+    int others [4] = '{0, 5, 7, 15};
+    int outside [5] = '{32, 64, 128, 200, 255};
+
+    start_case("random_a");
+    set_strap(4'd6);
+
+    // writes behind an open handshake are refused
+    for (int round = 0; round < 2; round++) begin
+      wait_idle();
+      headers[0] = ring_header(1, own_index(), 5, 0);
+      headers[1] = ring_header(1, round == 0 ? own_index() : NODE_ALL, 6 + round, 0);
+      headers[2] = ring_header(0, NODE_TOP, STATUS_ADDRESS, 0);
+      data[0] = profile[5][31:0];
+      data[1] = $urandom;
+      data[2] = $urandom;
+      for (int i = 0; i < 3; i++) ring_send(headers[i], data[i], 0);
+      ring_idle(1);
+      for (int i = 0; i < 3; i++) ring_answer(headers[i], data[i], status[i]);
+      expect_status(status[0], 3'b001, "first of two writes");
+      expect_status(status[1], 3'b110, "write behind an open handshake");
+      expect_status(status[2], 3'b100, "read behind an open handshake");
+    end
+
+    // packets that the lane must pass untaken
+    foreach (others[i]) untaken_write(ring_header(1, others[i], $urandom_range(31), 0), "write to another lane");
+    untaken_write(ring_header(1, own_index(), 3, 1), "blocked write");
+    untaken_write(ring_header(1, NODE_ALL, 8, 1), "blocked broadcast write");
+    untaken_write(ring_header(1, NODE_TOP, 1, 0), "write to the top");
+    foreach (outside[i]) untaken_write(ring_header(1, own_index(), outside[i], 0), "write outside the profile");
+    untaken_write(ring_header(0, 3, 4, 0), "read of another lane");
+    untaken_write(ring_header(0, own_index(), 40, 0), "read outside the profile");
+
+    // reads of own registers are answered, data unchanged
+    wait_idle();
+    headers[0] = ring_header(0, own_index(), 11, 0);
+    ring_transfer(headers[0], 32'h5a5a_0f0f, 0, status[0]);
+    expect_status(status[0], 3'b001, "read of a profile register");
+
+    // header and data apart
+    write_register(own_index(), 12, profile[12][31:0]);
+    wait_idle();
+    ring_transfer(ring_header(1, own_index(), 13, 0), profile[13][31:0], 4, status[0]);
+    expect_status(status[0], 3'b001, "write with a gap");
+
+    // profile untouched by every refused or passed packet
+    wait_idle();
+    run_requests(0, request_count, 0, -1);
+  endtask
+
+  task automatic run_reset_core();
+    logic [2:0] status;
+
+    start_case("random_a");
+    run_requests(0, request_count / 2, 10, request_count / 4);
+
+    // writes are refused while the core is in reset
+    set_strap(requests[0][217:214]);
+    wait_idle();
+    @(negedge clk);
+    fork
+      core_reset(80, 1'b1);
+      begin
+        repeat (5) @(negedge ring_clk);
+        ring_transfer(ring_header(1, own_index(), 9, 0), $urandom, 0, status);
+        expect_status(status, 3'b010, "write during a core reset");
+      end
+    join
+    drive_request(0);
+    run_requests(1, request_count, 0, -1);
+  endtask
+
+  task automatic run_reset_ring();
+    logic [2:0] status;
+    bit ring_done = 1'b0;
+    int first_group;
+
+    // the straps stay put while ring packets are in the lane
+    start_case("random_b");
+    first_group = group_end(0);
+    fork
+      while (!ring_done) run_requests(0, first_group, 20, -1);
+      begin
+        repeat (10) @(negedge ring_clk);
+        write_register(own_index(), 4, profile[4][31:0]);
+        wait_idle();
+
+        // reset between header and data, a full packet in the first cycle after
+        ring_word(ring_header(1, own_index(), 10, 0));
+        ring_reset(RING_RESET_CYCLES);
+        ring_drive(ring_header(1, own_index(), 14, 0));
+        ring_word(profile[14][31:0]);
+        ring_idle(1);
+        ring_answer(ring_header(1, own_index(), 14, 0), profile[14][31:0], status);
+        expect_status(status, 3'b001, "write in the first cycle after a ring reset");
+        wait_idle();
+        write_register(NODE_ALL, 15, profile[15][31:0]);
+        wait_idle();
+        ring_done = 1'b1;
+      end
+    join
+    run_requests(first_group, request_count, 20, -1);
+
+    // ring reset alone, then a new profile whose first write comes in the first cycle after
+    load_case("random_a");
+    set_strap(requests[0][217:214]);
+    ring_reset(RING_RESET_CYCLES);
+    ring_drive(ring_header(1, own_index(), 0, 0));
+    ring_word(profile[0][31:0]);
+    ring_idle(1);
+    ring_answer(ring_header(1, own_index(), 0, 0), profile[0][31:0], status);
+    expect_status(status, 3'b001, "write in the first cycle after a ring reset");
+    load_profile(1);
+    run_requests(0, request_count, 0, -1);
+  endtask
+
+  // An interrupted write carries a wrong value and is followed by a clean write of the right one,
+  // so a write that completes late shows in the final results.
+  task automatic interrupted_write(input int address, input int core_delay, input int ring_delay);
+    logic [2:0] status;
+    logic [31:0] header;
+    logic [31:0] value;
+    header = ring_header(1, own_index(), address, 0);
+    value = $urandom;
+    wait_idle();
+    @(negedge ring_clk);
+    fork
+      begin
+        ring_drive(header);
+        ring_word(value);
+        ring_idle(1);
+        if (ring_delay < 0) begin
+          ring_answer(header, value, status);
+          if (status[TAKEN] == status[REFUSED]) fail($sformatf("write at a core reset: status %03b", status));
+        end
+      end
+      if (core_delay >= 0) begin
+        @(negedge clk);
+        repeat (core_delay) @(negedge clk);
+        core_reset(core_reset_cycles, 1'b0);
+      end
+      if (ring_delay >= 0) begin
+        repeat (ring_delay) @(negedge ring_clk);
+        ring_reset(RING_RESET_CYCLES);
+      end
+    join
+    wait_idle();
+    write_register(own_index(), address, profile[address][31:0]);
+  endtask
+
+  task automatic run_reset_handshake();
+    start_case("random_a");
+    for (int offset = 0; offset < 40; offset++) interrupted_write(offset % PROFILE_WORDS, offset, -1);
+    for (int offset = 0; offset < 10; offset++) interrupted_write((offset * 7) % PROFILE_WORDS, -1, offset);
+    for (int offset = 0; offset < 6; offset++) interrupted_write((offset * 5) % PROFILE_WORDS, 4 * offset, offset);
+    wait_idle();
+    run_requests(0, request_count, 0, -1);
+  endtask
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    core_reset_cycles = OWN_RESET_CYCLES;
+    while (real'(core_reset_cycles) * period_ns < OTHER_CLOCK_CYCLES * RING_PERIOD_NS) core_reset_cycles++;
+    drive_idle();
+    start_resets();
+    $display("test %s, clk period %0.4f ns, core reset %0d cycles, ring reset %0d cycles",
+             test_name, period_ns, core_reset_cycles, RING_RESET_CYCLES);
+
+    case (test_name)
+      "ramp": run_vectors(0);
+      "random_a": run_vectors(0);
+      "random_b": run_vectors(30);
+      "extreme": run_vectors(10);
+      "ring": run_ring();
+      "reset_core": run_reset_core();
+      "reset_ring": run_reset_ring();
+      "reset_handshake": run_reset_handshake();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    drain();
+    ring_idle(RING_REPLY_CYCLES);
+    if (ring_words.size() != 0) fail($sformatf("%0d ring words without a packet", ring_words.size()));
+    finish_bench();
+  end
+
+endmodule
