@@ -1,0 +1,95 @@
+# clocks
+create_clock -name clk -period 888.9 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+set_clock_uncertainty -setup 100 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the memories have a typical view only, so their own delays carry twice the margin
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+
+# test controls
+# sign-off holds scan_en and test_mode low in this mode; the flow leaves them free, because a
+# clock gate whose test enable is held constant hides the shift paths behind it from hold repair
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# boundary
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# segment link
+# the binner is across the GPU, so half of the period lies outside in both directions
+set segment_inputs [get_ports {seg_valid seg_data[*]}]
+set_input_delay {*}$core -max 445 $segment_inputs
+set_input_delay {*}$core -min 0 $segment_inputs
+set_output_delay {*}$core -max 445 [get_ports seg_ready]
+set_output_delay {*}$core -min 0 [get_ports seg_ready]
+
+# pixel link
+# pix_ready drives the load enable of the output register directly, which leaves 464 ps inside
+set_input_delay {*}$core -max 400 [get_ports pix_ready]
+set_input_delay {*}$core -min 0 [get_ports pix_ready]
+set pixel_outputs [get_ports {pix_valid pix_data[*] pix_last}]
+set_output_delay {*}$core -max 400 $pixel_outputs
+set_output_delay {*}$core -min 0 $pixel_outputs
+
+# register ring
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$ring -max 1600 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring -max 1600 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
+
+# scan
+# chains 0 to 3 run on clk and chains 4 and 5 on ring_clk; scan_en reaches both domains
+set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$core -max 444.5 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_input_delay {*}$ring -max 2000 [get_ports {scan_in[4] scan_in[5]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[4] scan_in[5]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core -max 444.5 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_output_delay {*}$ring -max 2000 [get_ports {scan_out[4] scan_out[5]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[4] scan_out[5]}]
+# test_mode and scan_en change, and the chains shift, only at the shift clock; where the flow
+# leaves them free, half a shift period bounds their trees and the wires to the ends of the chains
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_input_delay {*}$core 0 [get_ports test_mode]
+    set_max_delay 5000 -ignore_clock_latency -from [get_ports {test_mode scan_en scan_in[*]}]
+    set_max_delay 5000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+    set_false_path -hold -from [get_ports test_mode]
+}
+
+# asynchronous inputs
+# rst_n and ring_rst_n are asserted at any time and reach only the first stage of their reset
+# synchronizers; half a core period keeps that stage near the pin
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$ring 0 [get_ports ring_rst_n]
+set_max_delay 444.5 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# crossings
+# ring writes reach the core as a request through a two-flop synchronizer, and the held address
+# and data are stable while the request is high, so one core period bounds both
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# the acknowledge, the status bits and each domain's reset return through two-flop synchronizers,
+# and scan_en is static while either clock runs in this mode
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
