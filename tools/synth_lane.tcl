@@ -40,7 +40,9 @@ read_sdc -read_dir /opt/signoff $::env(LANE_SDC)
 # limit after placement has sized cells up; a further 5% late derate leaves room for the layout
 set_layout_estimate -figures {derate 0.05 leak_price 0.2}
 
-synthesize -effort high
+# the inner stages guide the equivalence check and leave the netlist as it is; without them the
+# proof of the placed lane stays open past 14 minutes
+synthesize -effort high -stages $out/1_synth_stages
 write_netlist -flat -paths $out/1_synth.v
 report_results > $out/reports/synth_results.txt
 report_cell_usage > $out/reports/synth_cells.txt
