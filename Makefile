@@ -6,6 +6,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON := python3
 
 include tools/tools.mk
+include tools/equiv_lane.mk
 
 RTL_DIR ?= rtl
 LANE_DIR ?= build/rast_lane
@@ -27,6 +28,7 @@ GLOBAL_KEY := $(call hash,flow/lane/global_place.tcl,$(SLICES_KEY))
 STITCH_KEY := $(call hash,flow/common/scan_stitch.tcl,$(GLOBAL_KEY))
 PLACE_KEY := $(call hash,flow/lane/place.tcl,$(STITCH_KEY))
 ABSTRACT_KEY := $(call hash,flow/lane/abstract.tcl,$(PLACE_KEY))
+NETLIST_KEY := $(call hash,flow/lane/netlist.tcl,$(PLACE_KEY))
 
 # the scripts in flow/common serve both levels
 LANE_COMMON := DESIGN_SDC=$(LANE_SDC) DESIGN_SETTINGS=flow/lane/settings.tcl DESIGN_LIBRARIES=flow/common/libraries.tcl \
@@ -67,7 +69,14 @@ $(LANE_DIR)/.place.$(PLACE_KEY): $(LANE_DIR)/.stitch.$(STITCH_KEY)
 $(LANE_DIR)/.abstract.$(ABSTRACT_KEY): $(LANE_DIR)/.place.$(PLACE_KEY)
 	$(call run_stage,abstract,$(call pnr_stage,abstract,flow/lane/abstract.tcl))
 
-.PHONY: synth-lane floorplan-lane place-lane check-lane picture-lane abstract-lane clean
+$(LANE_DIR)/.netlist.$(NETLIST_KEY): $(LANE_DIR)/.place.$(PLACE_KEY)
+	$(call run_stage,netlist,$(call pnr_stage,netlist,flow/lane/netlist.tcl))
+
+.PHONY: ci synth-lane floorplan-lane place-lane check-lane picture-lane abstract-lane equiv-lane clean
+
+# the landing check
+ci:
+	scripts/ci.sh
 
 synth-lane: $(LANE_DIR)/.synth.$(SYNTH_KEY)
 	$(PYTHON) scripts/lane_cells.py $(LANE_DIR)/1_synth.v
@@ -88,6 +97,10 @@ picture-lane: place-lane
 
 abstract-lane: $(LANE_DIR)/.abstract.$(ABSTRACT_KEY)
 	@ls $(LANE_DIR)/rast_lane.lef
+
+# the placed netlist against the RTL
+equiv-lane: $(LANE_DIR)/.netlist.$(NETLIST_KEY)
+	$(lane_equiv)
 
 clean:
 	rm -rf $(LANE_DIR)

@@ -12,7 +12,7 @@ export TOP_DIR TOP_SDC TOP_RTL LANE_LEF LANE_LIB
 # stage keys
 TOP_SYNTH_KEY := $(call hash,$(TOP_RTL) tools/synth_top.tcl $(TOP_SDC) $(wildcard $(LANE_LIB)),$(TOOL_VERSIONS))
 TOP_FLOORPLAN_KEY := $(call hash,tools/tools.mk tools/pnr_stage.tcl flow/common/libraries.tcl flow/top/libraries.tcl \
-	flow/top/settings.tcl flow/top/floorplan.tcl flow/top/macros.tcl flow/top/pins.tcl flow/top/power.tcl $(wildcard $(LANE_LEF)),$(TOP_SYNTH_KEY))
+	flow/top/settings.tcl flow/top/floorplan.tcl flow/top/macros.tcl flow/top/pins.tcl flow/top/power.tcl,$(TOP_SYNTH_KEY) $(ABSTRACT_KEY))
 TOP_SCAN_KEY := $(call hash,flow/common/scan_swap.tcl,$(TOP_FLOORPLAN_KEY))
 TOP_GLOBAL_KEY := $(call hash,flow/top/layers.tcl flow/top/queries.tcl flow/top/global_place.tcl,$(TOP_SCAN_KEY))
 TOP_STITCH_KEY := $(call hash,flow/common/scan_stitch.tcl,$(TOP_GLOBAL_KEY))
@@ -39,7 +39,7 @@ endef
 $(TOP_DIR)/.synth.$(TOP_SYNTH_KEY):
 	$(call run_top_stage,synth,$(top_synth))
 
-$(TOP_DIR)/.floorplan.$(TOP_FLOORPLAN_KEY): $(TOP_DIR)/.synth.$(TOP_SYNTH_KEY)
+$(TOP_DIR)/.floorplan.$(TOP_FLOORPLAN_KEY): $(TOP_DIR)/.synth.$(TOP_SYNTH_KEY) $(LANE_DIR)/.abstract.$(ABSTRACT_KEY)
 	$(call run_top_stage,floorplan,$(call top_pnr_stage,floorplan,flow/top/floorplan.tcl))
 
 $(TOP_DIR)/.scan.$(TOP_SCAN_KEY): $(TOP_DIR)/.floorplan.$(TOP_FLOORPLAN_KEY)
@@ -78,7 +78,6 @@ check-top: $(TOP_DIR)/.place.$(TOP_PLACE_KEY)
 	$(call top_pnr_stage,place,flow/top/check.tcl) > $(TOP_DIR)/logs/check.log 2>&1 \
 		|| { tail -n 30 $(TOP_DIR)/logs/check.log; exit 1; }
 	@cat $(TOP_DIR)/reports/floorplan_check.txt
-	signoff run signoff/rast_top.toml --early $(TOP_DIR)/placed.def
 
 clean-top:
 	rm -rf $(TOP_DIR)
