@@ -1,0 +1,1325 @@
+module rast_top_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // minimum reset lengths
+  localparam int CORE_RESET_CLOCKS = 8;
+  localparam int CORE_RESET_RING_PERIODS = 3;
+  localparam int RING_RESET_CLOCKS = 8;
+  localparam int RING_RESET_CORE_PERIODS = 3;
+
+  // port behaviour around resets
+  localparam int PORT_RESET_EDGES = 4;
+  localparam int RING_PORT_RESET_EDGES = 5;
+  localparam int RING_FIRST_EDGE = 6;
+  localparam int FILL_CYCLES = 256;
+  localparam int RING_MIN_LATENCY = 34;
+
+  localparam real RING_PERIOD_NS = 4.0;
+  localparam real RING_PHASE_NS = 1.37;
+
+  localparam int TILE_BEATS = 512;
+  localparam int BEAT_DEPTH = 8192;
+  localparam int TILE_DEPTH = 16 * TILE_BEATS;
+  localparam int RING_ANSWER_CYCLES = 200;
+  localparam int RING_WRITE_GAP = 10;
+  localparam int RETRY_LIMIT = 40;
+
+  // a path longer than one segment-list bank keeps the dispatcher in mid-path while its end is held back
+  localparam int LONG_PATH_RECORDS = 300;
+
+  // a broadcast write reaches lane k 2k ring cycles after lane 0, so one reset cuts every lane at another phase
+  localparam int SWEEP_CORE_CLOCKS = 90;
+  localparam int SWEEP_CORE_STEPS = 9;
+  localparam int SWEEP_RING_CYCLES = 20;
+  localparam int SWEEP_RING_STEPS = 2;
+
+  localparam int NODE_TOP = 16;
+  localparam int NODE_ALL = 31;
+  localparam int TOP_CONTROL = 0;
+  localparam int TOP_CLEAR = 1;
+  localparam int TOP_STATUS = 2;
+  localparam int STATUS_STOPPED = 0;
+  localparam int STATUS_RESET = 1;
+  localparam int STATUS_HOLD = 2;
+  localparam int TAKEN = 0;
+  localparam int REFUSED = 1;
+  localparam int BUSY = 2;
+  localparam int BLOCKED = 3;
+
+  // val[0] sets the coverage inside every stroke, so a wrong value there shows in every lane
+  localparam int INSIDE_ADDRESS = 1;
+  localparam logic [31:0] GARBAGE = 32'h0000_0000;
+  localparam logic [31:0] GARBAGE_COLOR = 32'hff13_57c9;
+  localparam logic [31:0] SECOND_COLOR = 32'h8020_4060;
+
+  typedef enum int {READY_HIGH, READY_RANDOM, READY_PULSE, READY_REACTIVE} ready_mode_t;
+
+  typedef struct packed {
+    logic [31:0] id;
+    logic [31:0] header;
+    logic [31:0] data;
+    logic untaken;
+  } ring_packet_t;
+
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic seg_valid = 1'b0;
+  logic seg_ready;
+  logic [127:0] seg_data = '0;
+  logic ring_in_valid = 1'b0;
+  logic [31:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic [31:0] ring_out_data;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [5:0] scan_in = '0;
+  logic [5:0] scan_out;
+  logic pix_valid;
+  logic pix_ready = 1'b0;
+  logic [127:0] pix_data;
+  logic pix_last;
+
+  rast_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .seg_valid(seg_valid),
+    .seg_ready(seg_ready),
+    .seg_data(seg_data),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .pix_valid(pix_valid),
+    .pix_ready(pix_ready),
+    .pix_data(pix_data),
+    .pix_last(pix_last)
+  );
+
+  // clocks
+  real period_ns = 0.8889;
+  real high_ns = 0.444;
+  real low_ns = 0.445;
+
+  initial begin : core_clock
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  initial begin : ring_clock
+    #(RING_PHASE_NS);
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = 1'b0;
+      #(RING_PERIOD_NS / 2.0);
+    end
+  end
+
+  // case data
+  logic [127:0] beats [BEAT_DEPTH];
+  logic [127:0] tiles [TILE_DEPTH];
+  logic [31:0] profile [32];
+  logic [31:0] clear_word [1];
+  logic [31:0] meta [8];
+  string case_name = "";
+  int beat_count = 0;
+  int tile_count = 0;
+  int blocks_per_record = 0;
+  int case_kind = 0;
+
+  // bench state
+  int errors = 0;
+  int mismatches = 0;
+  int tile_mismatch_mark = 0;
+  longint cycle = 0;
+  longint ring_cycle = 0;
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  int ring_low_edges = 0;
+  int ring_high_edges = 0;
+  realtime last_clk_rise = 0.0;
+  realtime last_ring_rise = 0.0;
+  bit core_armed = 1'b0;
+  bit core_flushed = 1'b0;
+  bit ring_armed = 1'b0;
+  realtime core_reset_time = 0.0;
+  realtime ring_reset_time = 0.0;
+
+  logic [127:0] seg_queue [$];
+  bit seg_take = 1'b0;
+  bit seg_drop = 1'b0;
+  int seg_gap_percent = 0;
+  int beats_taken = 0;
+  int records_taken = 0;
+  longint record_mark_cycle = 0;
+  longint record_last_cycle = 0;
+
+  int expect_tile [$];
+  logic [31:0] expect_color [$];
+  int beat = 0;
+  int tiles_done = 0;
+  ready_mode_t ready_mode = READY_HIGH;
+  int ready_percent = 100;
+  int pulse_interval = 5;
+  int ready_low_cycles = 0;
+  int hold_low_beat = -1;
+  bit reactive_seen = 1'b0;
+  bit pix_waiting = 1'b0;
+  logic [127:0] waiting_data = '0;
+  logic waiting_last = 1'b0;
+
+  logic [31:0] ring_tx [$];
+  longint ring_sent_cycles [$];
+  ring_packet_t ring_flight [$];
+  ring_packet_t ring_answers [$];
+  logic [31:0] ring_next_id = '0;
+  longint ring_latency = 0;
+  bit ring_half = 1'b0;
+  logic [31:0] ring_first_word = '0;
+  bit ring_send_early = 1'b0;
+  bit noise_on = 1'b0;
+  bit noise_writes = 1'b0;
+  int noise_countdown = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("error at cycle %0d: %s", cycle, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL: %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  // edges seen by the reset synchronizers
+  always @(posedge clk) begin
+    last_clk_rise = $realtime;
+    if (!rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      core_low_edges = 0;
+      core_high_edges++;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    last_ring_rise = $realtime;
+    if (!ring_rst_n) begin
+      ring_low_edges++;
+      ring_high_edges = 0;
+    end else begin
+      ring_low_edges = 0;
+      ring_high_edges++;
+    end
+  end
+
+  function automatic bit choose_ready();
+    if (ready_low_cycles > 0) begin
+      ready_low_cycles--;
+      return 1'b0;
+    end
+    case (ready_mode)
+      READY_RANDOM: return $urandom_range(99) < ready_percent;
+      READY_PULSE: return cycle % longint'(pulse_interval) == 0;
+      READY_REACTIVE: return reactive_seen;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  function automatic void check_beat();
+    logic [127:0] expected;
+    if (expect_tile[0] >= 0)
+      expected = tiles[expect_tile[0] * TILE_BEATS + beat];
+    else
+      expected = {4{expect_color[0]}};
+    if (pix_data !== expected) begin
+      mismatches++;
+      if (mismatches <= 8)
+        $display("mismatch: case %s tile %0d beat %0d (row %0d, pixels %0d to %0d): got %h expected %h",
+                 case_name, expect_tile[0], beat, beat / 16, 4 * (beat % 16), 4 * (beat % 16) + 3, pix_data, expected);
+      if (mismatches == 1)
+        fail("pixel mismatch");
+    end
+    if (pix_last !== (beat == TILE_BEATS - 1))
+      fail($sformatf("pix_last is %0d on beat %0d", pix_last, beat));
+    if (beat == hold_low_beat) begin
+      ready_low_cycles = 1000;
+      hold_low_beat = -1;
+    end
+    beat++;
+    if (beat == TILE_BEATS) begin
+      if (mismatches > tile_mismatch_mark)
+        $display("case %s tile %0d: %0d beats mismatched", case_name, expect_tile[0], mismatches - tile_mismatch_mark);
+      tile_mismatch_mark = mismatches;
+      beat = 0;
+      tiles_done++;
+      void'(expect_tile.pop_front());
+      void'(expect_color.pop_front());
+    end
+  endfunction
+
+  // the bench samples and drives at falling edges, so every rising edge sees settled inputs
+  always @(negedge clk) begin : core_side
+    bit ready;
+    bit next_valid;
+    cycle++;
+
+    // reset checks and flush
+    if (!rst_n && core_low_edges >= PORT_RESET_EDGES) begin
+      if (seg_ready)
+        fail("seg_ready high during core reset");
+      if (pix_valid)
+        fail("pix_valid high during core reset");
+      if (!core_flushed) begin
+        seg_queue.delete();
+        expect_tile.delete();
+        expect_color.delete();
+        beat = 0;
+        seg_take = 1'b0;
+        seg_drop = 1'b1;
+        core_flushed = 1'b1;
+        core_armed = 1'b1;
+      end
+    end
+    if (rst_n)
+      core_flushed = 1'b0;
+    if (core_armed && rst_n && core_high_edges < FILL_CYCLES && seg_ready)
+      fail("seg_ready high before the clear fill can have ended");
+
+    // segment source
+    if (seg_take) begin
+      void'(seg_queue.pop_front());
+      beats_taken++;
+      if (beats_taken % 2 == 0) begin
+        records_taken++;
+        record_last_cycle = cycle;
+        if (records_taken == 512)
+          record_mark_cycle = cycle;
+      end
+    end
+    if (seg_drop)
+      next_valid = seg_queue.size() > 0;
+    else if (seg_valid && !seg_take)
+      next_valid = 1'b1;
+    else
+      next_valid = seg_queue.size() > 0 && $urandom_range(99) >= seg_gap_percent;
+    seg_valid <= next_valid;
+    seg_data <= next_valid ? seg_queue[0] : {$urandom(), $urandom(), $urandom(), $urandom()};
+    seg_take = next_valid && seg_ready;
+    seg_drop = 1'b0;
+
+    // pixel sink
+    if (pix_waiting && rst_n) begin
+      if (!pix_valid)
+        fail("pix_valid dropped before its beat was taken");
+      else if (pix_data !== waiting_data || pix_last !== waiting_last)
+        fail("pix_data or pix_last changed before the beat was taken");
+    end
+    ready = choose_ready();
+    pix_ready <= ready;
+    if (core_armed && !(!rst_n && core_low_edges >= PORT_RESET_EDGES) && pix_valid) begin
+      if (expect_tile.size() == 0)
+        fail("pix_valid offered with no tile expected");
+      else if (ready)
+        check_beat();
+    end
+    reactive_seen = pix_valid && !ready;
+    pix_waiting = core_armed && rst_n && pix_valid && !ready;
+    waiting_data = pix_data;
+    waiting_last = pix_last;
+  end
+
+  function automatic void check_answer(ring_packet_t sent, logic [31:0] header, logic [31:0] data);
+    bit write;
+    int node;
+    int address;
+    bit lane_node;
+    bit addressed;
+    write = sent.header[31];
+    node = int'(sent.header[28:24]);
+    address = int'(sent.header[23:16]);
+    lane_node = node < 16 || node == NODE_ALL;
+    addressed = (lane_node && address < 32) || (node == NODE_TOP && address <= TOP_STATUS);
+    if (header[31:4] !== sent.header[31:4])
+      fail($sformatf("ring answer %h to packet %h changed its header", header, sent.header));
+    if (header[BLOCKED] && !(write && (lane_node || (node == NODE_TOP && address == TOP_CLEAR))))
+      fail($sformatf("ring answer %h blocked a packet that is not a lane or CLEAR_COLOR write", header));
+    if (header[BLOCKED] && header[TAKEN])
+      fail($sformatf("ring answer %h took a blocked write", header));
+    if (!write && header[REFUSED])
+      fail($sformatf("ring answer %h refused a read", header));
+    if (node != NODE_ALL && header[TAKEN] && header[REFUSED])
+      fail($sformatf("ring answer %h is both taken and refused", header));
+    if (!write && addressed && !header[TAKEN])
+      fail($sformatf("ring answer %h left a read unanswered", header));
+    if (!addressed && header[1:0] != 0)
+      fail($sformatf("ring answer %h acted on an address or node that does not exist", header));
+    if (write && node == NODE_TOP && address == TOP_STATUS && header[1:0] != 0)
+      fail($sformatf("ring answer %h acted on a write to STATUS", header));
+    if (!(node == NODE_TOP && !write && addressed) && data !== sent.data)
+      fail($sformatf("ring answer to packet %h changed its data from %h to %h", sent.header, sent.data, data));
+    if (node == NODE_TOP && !write && address == TOP_STATUS && data[31:3] != 0)
+      fail($sformatf("STATUS read %h has reserved bits set", data));
+    if (node == NODE_TOP && !write && address == TOP_CONTROL && data[31:1] != 0)
+      fail($sformatf("CONTROL read %h has reserved bits set", data));
+    if (sent.untaken && header[TAKEN])
+      fail($sformatf("ring write %h %h was taken while it must be blocked or refused", sent.header, sent.data));
+  endfunction
+
+  always @(negedge ring_clk) begin : ring_side
+    ring_packet_t sent;
+    longint latency;
+    ring_cycle++;
+    if (!ring_rst_n) begin
+      if (ring_low_edges >= RING_PORT_RESET_EDGES) begin
+        if (ring_out_valid)
+          fail("ring_out_valid high during ring reset");
+        ring_armed = 1'b1;
+      end
+      ring_tx.delete();
+      ring_sent_cycles.delete();
+      ring_flight.delete();
+      ring_half = 1'b0;
+
+      // junk during the reset
+      ring_in_valid <= 1'($urandom_range(1));
+      ring_in_data <= $urandom();
+    end else begin
+      if (ring_armed && ring_out_valid) begin
+        if (ring_flight.size() == 0 || ring_sent_cycles.size() == 0) begin
+          fail($sformatf("ring word %h came out with no packet sent", ring_out_data));
+        end else begin
+          latency = ring_cycle - ring_sent_cycles.pop_front();
+          if (ring_latency == 0 && latency < longint'(RING_MIN_LATENCY))
+            fail($sformatf("ring word came out after %0d ring cycles", latency));
+          else if (ring_latency == 0)
+            ring_latency = latency;
+          else if (latency != ring_latency)
+            fail($sformatf("ring latency changed from %0d to %0d cycles", ring_latency, latency));
+          if (!ring_half) begin
+            ring_first_word = ring_out_data;
+            ring_half = 1'b1;
+          end else begin
+            ring_half = 1'b0;
+            sent = ring_flight.pop_front();
+            check_answer(sent, ring_first_word, ring_out_data);
+            ring_answers.push_back('{id: sent.id, header: ring_first_word, data: ring_out_data, untaken: 1'b0});
+            if (ring_answers.size() > 64)
+              void'(ring_answers.pop_front());
+          end
+        end
+      end
+
+      // hold words until the ring takes them
+      if (ring_tx.size() > 0 && (ring_high_edges >= RING_FIRST_EDGE - 1 || ring_send_early)) begin
+        ring_in_valid <= 1'b1;
+        ring_in_data <= ring_tx.pop_front();
+        ring_sent_cycles.push_back(ring_cycle);
+      end else begin
+        ring_in_valid <= 1'b0;
+        ring_in_data <= $urandom();
+      end
+    end
+  end
+
+  // watchdog
+  initial begin
+    longint limit_ns;
+    limit_ns = 400000;
+    void'($value$plusargs("watchdog_ns=%d", limit_ns));
+    #(limit_ns * 1.0);
+    $display("error: watchdog expired after %0d ns", limit_ns);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // cases
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/top/", name, "/"};
+    $readmemh({folder, "meta.hex"}, meta);
+    $readmemh({folder, "beats.hex"}, beats);
+    $readmemh({folder, "tiles.hex"}, tiles);
+    $readmemh({folder, "profile.hex"}, profile);
+    $readmemh({folder, "clear.hex"}, clear_word);
+    case_name = name;
+    beat_count = int'(meta[0]);
+    tile_count = int'(meta[1]);
+    case_kind = int'(meta[3]);
+    blocks_per_record = int'(meta[4]);
+    if (beat_count <= 0 || beat_count % 2 != 0 || beat_count > BEAT_DEPTH)
+      fail($sformatf("case %s has %0d beats", name, beat_count));
+    if (tile_count <= 0 || tile_count * TILE_BEATS > TILE_DEPTH)
+      fail($sformatf("case %s has %0d tiles", name, tile_count));
+    $display("case %s: %0d records, %0d tiles, %0d evaluations", name, beat_count / 2, tile_count, meta[2]);
+  endtask
+
+  function automatic bit record_ends_path(int record);
+    return beats[2 * record + 1][125] || beats[2 * record + 1][126];
+  endfunction
+
+  function automatic int tile_end_record(int record);
+    while (record < beat_count / 2 - 1 && !beats[2 * record + 1][126])
+      record++;
+    return record;
+  endfunction
+
+  task automatic send_beats(input int first, input int last);
+    for (int index = first; index < last; index++)
+      seg_queue.push_back(beats[index]);
+  endtask
+
+  task automatic expect_tiles(input int first, input int count);
+    for (int tile = first; tile < first + count; tile++) begin
+      expect_tile.push_back(tile);
+      expect_color.push_back('0);
+    end
+  endtask
+
+  task automatic send_case();
+    beats_taken = 0;
+    records_taken = 0;
+    expect_tiles(0, tile_count);
+    send_beats(0, beat_count);
+  endtask
+
+  task automatic send_first_tile();
+    expect_tiles(0, 1);
+    send_beats(0, 2 * tile_end_record(0) + 2);
+  endtask
+
+  // a marker that ends its tile streams the buffer as it stands
+  task automatic send_empty_tile(input logic [31:0] color);
+    logic [255:0] record;
+    record = '0;
+    record[241:238] = 4'd1;
+    record[253] = 1'b1;
+    record[254] = 1'b1;
+    expect_tile.push_back(-1);
+    expect_color.push_back(color);
+    seg_queue.push_back(record[127:0]);
+    seg_queue.push_back(record[255:128]);
+  endtask
+
+  task automatic wait_clocks(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_ring_clocks(input int count);
+    repeat (count) @(negedge ring_clk);
+  endtask
+
+  task automatic wait_idle(input int limit);
+    int waited;
+    waited = 0;
+    while (seg_queue.size() > 0 || seg_valid || expect_tile.size() > 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("time-out: %0d beats unsent and %0d tiles outstanding (beat %0d) after %0d cycles",
+                       seg_queue.size(), expect_tile.size(), beat, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_seg_ready();
+    int waited;
+    waited = 0;
+    while (!seg_ready) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 4 * FILL_CYCLES + 100) begin
+        fail("time-out waiting for seg_ready after the clear fill");
+        return;
+      end
+    end
+  endtask
+
+  // register ring
+  task automatic ring_post(input bit write, input int node, input int address, input logic [31:0] data,
+                           input bit untaken, output logic [31:0] id);
+    logic [31:0] header;
+    header = {write, 2'b00, 5'(node), 8'(address), 16'h0000};
+    id = ring_next_id;
+    ring_next_id++;
+    ring_flight.push_back('{id: id, header: header, data: data, untaken: untaken});
+    ring_tx.push_back(header);
+    ring_tx.push_back(data);
+  endtask
+
+  task automatic ring_wait(input logic [31:0] id, output logic [31:0] header, output logic [31:0] data);
+    ring_packet_t answer;
+    header = '0;
+    data = '0;
+    for (int waited = 0; waited <= RING_ANSWER_CYCLES; waited++) begin
+      while (ring_answers.size() > 0) begin
+        answer = ring_answers.pop_front();
+        if (answer.id == id) begin
+          header = answer.header;
+          data = answer.data;
+          return;
+        end
+      end
+      @(negedge ring_clk);
+    end
+    fail($sformatf("time-out waiting for the ring answer to packet %0d", id));
+  endtask
+
+  task automatic ring_write(input int node, input int address, input logic [31:0] data, output logic [31:0] header);
+    logic [31:0] id;
+    logic [31:0] answer;
+    ring_post(1'b1, node, address, data, 1'b0, id);
+    ring_wait(id, header, answer);
+  endtask
+
+  task automatic ring_read(input int node, input int address, output logic [31:0] data);
+    logic [31:0] id;
+    logic [31:0] header;
+    ring_post(1'b0, node, address, '0, 1'b0, id);
+    ring_wait(id, header, data);
+  endtask
+
+  // write until taken
+  task automatic ring_write_retry(input int node, input int address, input logic [31:0] data, input bit may_block = 1'b0);
+    logic [31:0] header;
+    for (int attempt = 0; attempt < RETRY_LIMIT; attempt++) begin
+      ring_write(node, address, data, header);
+      if (header[BLOCKED] && !may_block) begin
+        fail($sformatf("write of %h to node %0d address %0d blocked under the hold", data, node, address));
+        return;
+      end
+      if (header[TAKEN] && !header[REFUSED])
+        return;
+      wait_ring_clocks(RING_WRITE_GAP);
+    end
+    fail($sformatf("write of %h to node %0d address %0d not taken in %0d tries", data, node, address, RETRY_LIMIT));
+  endtask
+
+  task automatic expect_status(input int bit_index, input bit value, input string what);
+    logic [31:0] status;
+    ring_read(NODE_TOP, TOP_STATUS, status);
+    if (status[bit_index] !== value)
+      fail($sformatf("STATUS reads %h: %s", status, what));
+  endtask
+
+  task automatic set_hold();
+    logic [31:0] header;
+    ring_write(NODE_TOP, TOP_CONTROL, 32'd1, header);
+    if (!header[TAKEN] || header[REFUSED])
+      fail($sformatf("setting the render hold answered %h", header));
+  endtask
+
+  task automatic wait_stopped();
+    logic [31:0] status;
+    for (int poll = 0; poll < 200; poll++) begin
+      ring_read(NODE_TOP, TOP_STATUS, status);
+      if (status[STATUS_STOPPED] && status[STATUS_HOLD])
+        return;
+      wait_ring_clocks(4);
+    end
+    fail($sformatf("dispatcher never reported stopped under the hold (STATUS %h)", status));
+  endtask
+
+  task automatic release_hold();
+    ring_write_retry(NODE_TOP, TOP_CONTROL, 32'd0);
+    expect_status(STATUS_HOLD, 1'b0, "hold still set after its release was taken");
+  endtask
+
+  // spaced profile writes
+  task automatic write_profile();
+    logic [31:0] ids [32];
+    logic [31:0] header;
+    logic [31:0] data;
+    bit again [32];
+    for (int address = 0; address < 32; address++) begin
+      ring_post(1'b1, NODE_ALL, address, profile[address], 1'b0, ids[address]);
+      wait_ring_clocks(RING_WRITE_GAP);
+    end
+    for (int address = 0; address < 32; address++) begin
+      ring_wait(ids[address], header, data);
+      if (header[BLOCKED])
+        fail($sformatf("profile write %0d blocked under the hold", address));
+      again[address] = !header[TAKEN] || header[REFUSED];
+    end
+    for (int address = 0; address < 32; address++)
+      if (again[address])
+        ring_write_retry(NODE_ALL, address, profile[address]);
+  endtask
+
+  task automatic setup_case(input bit with_profile);
+    logic [31:0] value;
+    wait_seg_ready();
+    set_hold();
+    wait_stopped();
+    if (with_profile)
+      write_profile();
+    ring_write_retry(NODE_TOP, TOP_CLEAR, clear_word[0]);
+    ring_read(NODE_TOP, TOP_CLEAR, value);
+    if (value !== clear_word[0])
+      fail($sformatf("CLEAR_COLOR reads %h after writing %h", value, clear_word[0]));
+    release_hold();
+  endtask
+
+  task automatic noise_stop();
+    noise_on = 1'b0;
+    noise_writes = 1'b0;
+    wait_ring_clocks(RING_ANSWER_CYCLES / 2);
+  endtask
+
+  // ring traffic without effect
+  initial begin : ring_noise
+    logic [31:0] id;
+    int choice;
+    forever begin
+      @(negedge ring_clk);
+      if (noise_on && ring_rst_n && ring_armed) begin
+        if (noise_countdown > 0) begin
+          noise_countdown--;
+        end else begin
+          noise_countdown = $urandom_range(40, 6);
+          choice = $urandom_range(noise_writes ? 9 : 4);
+          case (choice)
+            0: ring_post(1'b0, NODE_TOP, TOP_STATUS, $urandom(), 1'b0, id);
+            1: ring_post(1'b0, NODE_TOP, $urandom_range(255), $urandom(), 1'b0, id);
+            2: ring_post(1'b0, $urandom_range(15), $urandom_range(255), $urandom(), 1'b0, id);
+            3: ring_post(1'b0, NODE_ALL, $urandom_range(31), $urandom(), 1'b0, id);
+            4: ring_post(1'b0, $urandom_range(30, 17), $urandom_range(255), $urandom(), 1'b0, id);
+            5: ring_post(1'b1, NODE_ALL, $urandom_range(31), $urandom(), 1'b1, id);
+            6: ring_post(1'b1, $urandom_range(15), $urandom_range(255), $urandom(), 1'b1, id);
+            7: ring_post(1'b1, NODE_TOP, TOP_CLEAR, $urandom(), 1'b1, id);
+            8: ring_post(1'b1, NODE_TOP, $urandom_range(255, TOP_STATUS), $urandom(), 1'b1, id);
+            default: ring_post(1'b1, $urandom_range(30, 17), $urandom_range(255), $urandom(), 1'b1, id);
+          endcase
+        end
+      end
+    end
+  end
+
+  // resets; a random edge is kept off the rising clock edges so the bench counts what the synchronizers see
+  task automatic clear_core_edge();
+    if ($realtime - last_clk_rise < 0.02 || $realtime - last_clk_rise > period_ns - 0.02)
+      #0.05;
+  endtask
+
+  task automatic clear_ring_edge();
+    if ($realtime - last_ring_rise < 0.02 || $realtime - last_ring_rise > RING_PERIOD_NS - 0.02)
+      #0.05;
+  endtask
+
+  task automatic core_reset_assert(input bit at_random);
+    if (at_random) begin
+      #($urandom_range(999) * period_ns / 1000.0);
+      clear_core_edge();
+    end else begin
+      @(negedge clk);
+    end
+    rst_n = 1'b0;
+    core_reset_time = $realtime;
+  endtask
+
+  // at_random releases at a random time just past the minimum, else a quarter cycle after a rising edge
+  task automatic core_reset_release(input int extra_clocks, input bit at_random);
+    realtime shortest;
+    shortest = (CORE_RESET_CLOCKS + extra_clocks) * period_ns;
+    if (shortest < CORE_RESET_RING_PERIODS * RING_PERIOD_NS)
+      shortest = CORE_RESET_RING_PERIODS * RING_PERIOD_NS;
+    while (core_low_edges < CORE_RESET_CLOCKS + extra_clocks)
+      @(negedge clk);
+    if ($realtime - core_reset_time < shortest)
+      #(shortest - ($realtime - core_reset_time));
+    if (at_random) begin
+      #($urandom_range(999) * period_ns / 1000.0);
+      clear_core_edge();
+    end else begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+    end
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset_assert(input bit at_random);
+    if (at_random) begin
+      #($urandom_range(999) * RING_PERIOD_NS / 1000.0);
+      clear_ring_edge();
+    end else begin
+      @(negedge ring_clk);
+    end
+    ring_rst_n = 1'b0;
+    ring_reset_time = $realtime;
+  endtask
+
+  task automatic ring_reset_release(input int extra_clocks, input bit at_random);
+    realtime shortest;
+    shortest = (RING_RESET_CLOCKS + extra_clocks) * RING_PERIOD_NS;
+    if (shortest < RING_RESET_CORE_PERIODS * period_ns)
+      shortest = RING_RESET_CORE_PERIODS * period_ns;
+    while (ring_low_edges < RING_RESET_CLOCKS + extra_clocks)
+      @(negedge ring_clk);
+    if ($realtime - ring_reset_time < shortest)
+      #(shortest - ($realtime - ring_reset_time));
+    if (at_random) begin
+      #($urandom_range(999) * RING_PERIOD_NS / 1000.0);
+      clear_ring_edge();
+    end else begin
+      @(posedge ring_clk);
+      #(RING_PERIOD_NS / 4.0);
+    end
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset(input int extra_clocks, input bit at_random);
+    core_reset_assert(at_random);
+    core_reset_release(extra_clocks, at_random);
+  endtask
+
+  task automatic ring_reset(input int extra_clocks, input bit at_random);
+    ring_reset_assert(at_random);
+    ring_reset_release(extra_clocks, at_random);
+  endtask
+
+  task automatic both_resets(input bit at_random);
+    fork
+      core_reset(0, at_random);
+      ring_reset(0, at_random);
+    join
+  endtask
+
+  task automatic power_up();
+    fork
+      core_reset_release(2 * CORE_RESET_CLOCKS, 1'b0);
+      ring_reset_release(RING_RESET_CLOCKS, 1'b0);
+    join
+  endtask
+
+  // runs
+  task automatic run_directed();
+    string names [9];
+    names = '{"capsule", "quadratic", "quad_then_path_end", "adjacent_blocks", "vertical_pair",
+              "ramp_edges", "marker_path_end", "several_paths", "two_tiles"};
+    foreach (names[index]) begin
+      if (index % 3 == 1)
+        core_reset(8, 1'b0);
+      else if (index % 3 == 2)
+        both_resets(1'b0);
+      load_case(names[index]);
+      setup_case(1'b1);
+      send_case();
+      wait_idle(10000 + 2000 * tile_count + 8 * beat_count);
+    end
+  endtask
+
+  task automatic run_random(input string name);
+    load_case(name);
+    setup_case(1'b1);
+    seg_gap_percent = 30;
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    noise_on = 1'b1;
+    noise_writes = 1'b1;
+    send_case();
+    wait_idle(20000 + 3000 * tile_count + 8 * beat_count);
+    noise_stop();
+  endtask
+
+  task automatic run_pixlink(input string name);
+    int limit;
+    load_case(name);
+    setup_case(1'b1);
+    limit = 10000 + 8000 * tile_count + 8 * beat_count;
+
+    // random ready
+    ready_mode = READY_RANDOM;
+    ready_percent = 40;
+    send_case();
+    wait_idle(limit);
+
+    // single-cycle pulses
+    ready_mode = READY_PULSE;
+    pulse_interval = 7;
+    send_case();
+    wait_idle(limit);
+
+    // held low for 1,000 cycles in mid-tile
+    ready_mode = READY_HIGH;
+    hold_low_beat = 100;
+    send_case();
+    wait_idle(limit);
+
+    // ready raised only after valid is seen
+    ready_mode = READY_REACTIVE;
+    send_case();
+    wait_idle(limit);
+    ready_mode = READY_HIGH;
+  endtask
+
+  task automatic run_reset_core(input string name);
+    logic [31:0] id;
+    logic [31:0] header;
+    logic [31:0] data;
+    int limit;
+    load_case(name);
+    setup_case(1'b1);
+    limit = 10000 + 2000 * tile_count + 8 * beat_count;
+    send_case();
+    wait_idle(limit);
+
+    // reset in mid-path
+    set_hold();
+    wait_stopped();
+    ring_write_retry(NODE_ALL, INSIDE_ADDRESS, GARBAGE);
+    release_hold();
+    beats_taken = 0;
+    send_beats(0, beat_count - 2);
+    while (beats_taken < beat_count / 2)
+      @(negedge clk);
+    wait_clocks(12);
+    core_reset_assert(1'b0);
+    set_hold();
+    expect_status(STATUS_RESET, 1'b1, "core reset not reported");
+    send_empty_tile(32'h0);
+    send_empty_tile(32'h0);
+    core_reset_release(8, 1'b0);
+
+    // every port in the first cycle after the reset
+    // val[0] writes are blocked or refused until the ring sees the core out of reset, then must not be lost
+    ring_write_retry(NODE_ALL, INSIDE_ADDRESS, profile[INSIDE_ADDRESS], 1'b1);
+    wait_seg_ready();
+    wait_stopped();
+    release_hold();
+    wait_idle(6000);
+    expect_status(STATUS_RESET, 1'b0, "core still in reset after the fill");
+
+    // profile kept, clear color rewritten
+    setup_case(1'b0);
+    send_case();
+    wait_idle(limit);
+
+    // reset at stream beat 200
+    tiles_done = 0;
+    send_case();
+    while (tiles_done == 0 && beat < 200)
+      @(negedge clk);
+    core_reset_assert(1'b0);
+    set_hold();
+    send_empty_tile(32'h0);
+    send_empty_tile(32'h0);
+    core_reset_release(8, 1'b0);
+
+    // first-cycle CLEAR_COLOR write kept out
+    ring_post(1'b1, NODE_TOP, TOP_CLEAR, GARBAGE_COLOR, 1'b1, id);
+    ring_wait(id, header, data);
+    if (!header[REFUSED] && !header[BLOCKED])
+      fail($sformatf("CLEAR_COLOR write during the fill answered %h", header));
+    wait_seg_ready();
+    wait_stopped();
+    release_hold();
+    wait_idle(6000);
+
+    setup_case(1'b0);
+    send_case();
+    wait_idle(limit);
+  endtask
+
+  task automatic run_reset_ring(input string name);
+    logic [31:0] id;
+    int limit;
+    load_case(name);
+    setup_case(1'b1);
+    limit = 10000 + 3000 * tile_count + 8 * beat_count;
+
+    // reset in mid-traffic, twice
+    noise_on = 1'b1;
+    noise_writes = 1'b1;
+    send_case();
+    while (beats_taken < beat_count / 3)
+      @(negedge clk);
+    ring_reset(4, 1'b0);
+    while (expect_tile.size() > tile_count / 2 && expect_tile.size() > 1)
+      @(negedge clk);
+    ring_reset(0, 1'b1);
+    wait_idle(limit);
+    noise_stop();
+
+    // ring reset clears the hold
+    set_hold();
+    wait_stopped();
+    tiles_done = 0;
+    send_case();
+    wait_clocks(2000);
+    if (tiles_done != 0 || beat != 0)
+      fail("a tile streamed under the hold");
+    ring_reset(4, 1'b0);
+    expect_status(STATUS_HOLD, 1'b0, "hold survived the ring reset");
+    wait_idle(limit);
+
+    // reset during profile writes
+    set_hold();
+    wait_stopped();
+    for (int address = 0; address < 12; address++) begin
+      ring_post(1'b1, NODE_ALL, address, GARBAGE, 1'b0, id);
+      wait_ring_clocks(address % 4 + 2);
+    end
+    ring_reset_assert(1'b0);
+
+    // a packet in the first two cycles is dropped and a read at the sixth edge is answered
+    ring_send_early = 1'b1;
+    ring_reset_release(4, 1'b0);
+    ring_post(1'b1, NODE_TOP, TOP_CONTROL, 32'd1, 1'b0, id);
+    wait_ring_clocks(3);
+    ring_send_early = 1'b0;
+    ring_flight.delete();
+    ring_sent_cycles.delete();
+    expect_status(STATUS_HOLD, 1'b0, "hold set by a packet sent before the ring took words");
+
+    setup_case(1'b1);
+    send_case();
+    wait_idle(limit);
+  endtask
+
+  task automatic recover(input bit core_was_reset);
+    if (core_was_reset)
+      wait_seg_ready();
+    set_hold();
+    wait_stopped();
+    ring_write_retry(NODE_ALL, INSIDE_ADDRESS, profile[INSIDE_ADDRESS]);
+    ring_write_retry(NODE_TOP, TOP_CLEAR, clear_word[0]);
+    release_hold();
+    send_first_tile();
+    wait_idle(10000);
+  endtask
+
+  // cut transfers; the CLEAR_COLOR write reaches the top from before the reset to after it
+  task automatic cut_transfers(input int kind, input int step);
+    logic [31:0] id;
+    set_hold();
+    wait_stopped();
+    ring_post(1'b1, NODE_ALL, INSIDE_ADDRESS, GARBAGE, 1'b0, id);
+    if (kind == 0) begin
+      fork
+        begin
+          wait_ring_clocks(SWEEP_RING_CYCLES + 1 - 2 * step);
+          ring_post(1'b1, NODE_TOP, TOP_CLEAR, GARBAGE_COLOR, 1'b0, id);
+        end
+        begin
+          wait_clocks(SWEEP_CORE_CLOCKS + step);
+          core_reset(0, 1'b0);
+        end
+      join
+    end else begin
+      wait_ring_clocks(SWEEP_RING_CYCLES + step);
+      if (kind == 1)
+        ring_reset(0, 1'b0);
+      else
+        both_resets(1'b0);
+    end
+
+    // clear color back to 0
+    if (kind != 1) begin
+      wait_seg_ready();
+      set_hold();
+      wait_stopped();
+      release_hold();
+      send_empty_tile(32'h0);
+      wait_idle(4000);
+    end
+    recover(1'b0);
+  endtask
+
+  task automatic run_reset_min(input string name);
+    load_case(name);
+    setup_case(1'b1);
+    send_first_tile();
+    wait_idle(10000);
+
+    // random start, each reset kind
+    for (int kind = 0; kind < 3; kind++) begin
+      seg_gap_percent = $urandom_range(50);
+      ready_mode = READY_RANDOM;
+      ready_percent = $urandom_range(90, 20);
+      noise_on = 1'b1;
+      noise_writes = 1'b1;
+      for (int repeat_case = 0; repeat_case < 3; repeat_case++)
+        send_case();
+      wait_clocks($urandom_range(1200, 20));
+      if (kind == 0) begin
+        core_reset(0, 1'b1);
+      end else if (kind == 1) begin
+        ring_reset(0, 1'b1);
+      end else begin
+        fork
+          core_reset(0, 1'b1);
+          begin
+            #($urandom_range(3000) * 0.001);
+            ring_reset(0, 1'b1);
+          end
+        join
+      end
+      if (kind == 1)
+        wait_idle(20000);
+      noise_stop();
+      seg_gap_percent = 0;
+      ready_mode = READY_HIGH;
+      recover(kind != 1);
+    end
+
+    // every cycle of a transfer
+    for (int step = 0; step < SWEEP_CORE_STEPS; step++)
+      cut_transfers(0, step);
+    for (int step = 0; step < SWEEP_RING_STEPS; step++)
+      cut_transfers(1, step);
+    for (int step = 0; step < SWEEP_RING_STEPS; step++)
+      cut_transfers(2, step);
+  endtask
+
+  task automatic run_ring(input string long_name, input string name);
+    logic [31:0] id;
+    logic [31:0] second_id;
+    logic [31:0] header;
+    logic [31:0] data;
+    int path_end;
+    int limit;
+
+    // mid-path writes blocked
+    load_case(long_name);
+    setup_case(1'b1);
+    if (beat_count < 2 * (LONG_PATH_RECORDS + 8) || record_ends_path(LONG_PATH_RECORDS))
+      fail($sformatf("case %s has no path longer than %0d records", long_name, LONG_PATH_RECORDS));
+    beats_taken = 0;
+    records_taken = 0;
+    expect_tiles(0, tile_count);
+    send_beats(0, 2 * (LONG_PATH_RECORDS + 8));
+    while (records_taken < LONG_PATH_RECORDS)
+      @(negedge clk);
+    for (int write = 0; write < 6; write++) begin
+      wait_ring_clocks($urandom_range(30, 1));
+      ring_post(1'b1, NODE_ALL, INSIDE_ADDRESS, GARBAGE, 1'b1, id);
+      ring_post(1'b1, write, INSIDE_ADDRESS, GARBAGE, 1'b1, id);
+    end
+    ring_post(1'b1, NODE_TOP, TOP_CLEAR, GARBAGE_COLOR, 1'b1, id);
+    ring_wait(id, header, data);
+    set_hold();
+    expect_status(STATUS_STOPPED, 1'b0, "stopped in mid-path");
+    for (int write = 0; write < 4; write++) begin
+      wait_ring_clocks($urandom_range(30, 1));
+      ring_post(1'b1, NODE_ALL, INSIDE_ADDRESS + 2 * write, GARBAGE, 1'b1, id);
+    end
+    ring_post(1'b1, NODE_TOP, TOP_CLEAR, GARBAGE_COLOR, 1'b1, id);
+    ring_wait(id, header, data);
+    send_beats(2 * (LONG_PATH_RECORDS + 8), beat_count);
+    wait_stopped();
+    release_hold();
+    wait_idle(20000 + 4 * beat_count);
+
+    load_case(name);
+    setup_case(1'b1);
+    limit = 10000 + 2000 * tile_count + 8 * beat_count;
+    path_end = 0;
+    while (!record_ends_path(path_end))
+      path_end++;
+
+    // clear color mid-stream, hold clear
+    tiles_done = 0;
+    send_case();
+    while (tiles_done == 0 && beat < 100)
+      @(negedge clk);
+    ring_post(1'b1, NODE_TOP, TOP_CLEAR, GARBAGE_COLOR, 1'b1, id);
+    ring_wait(id, header, data);
+    wait_idle(limit);
+
+    // clear color mid-stream under the hold
+    tiles_done = 0;
+    ready_mode = READY_RANDOM;
+    ready_percent = 20;
+    send_case();
+    while (tiles_done == 0 && beat < 50)
+      @(negedge clk);
+    set_hold();
+    wait_stopped();
+    ring_write_retry(NODE_TOP, TOP_CLEAR, SECOND_COLOR);
+    if (tiles_done != 0)
+      fail("the stream ended before CLEAR_COLOR was written");
+    ready_mode = READY_HIGH;
+    release_hold();
+    send_empty_tile(SECOND_COLOR);
+    wait_idle(limit);
+
+    // clear color over a composited path
+    set_hold();
+    wait_stopped();
+    ring_write_retry(NODE_TOP, TOP_CLEAR, clear_word[0]);
+    release_hold();
+    expect_tiles(0, tile_count);
+    send_beats(0, 2 * path_end + 2);
+    wait_clocks(1500);
+    set_hold();
+    wait_stopped();
+    ring_write_retry(NODE_TOP, TOP_CLEAR, SECOND_COLOR);
+    release_hold();
+    send_beats(2 * path_end + 2, beat_count);
+    send_empty_tile(SECOND_COLOR);
+    wait_idle(limit);
+    set_hold();
+    wait_stopped();
+    ring_write_retry(NODE_TOP, TOP_CLEAR, clear_word[0]);
+    release_hold();
+
+    // release behind a profile write
+    set_hold();
+    wait_stopped();
+    ring_write_retry(NODE_ALL, INSIDE_ADDRESS, GARBAGE);
+    ring_post(1'b1, NODE_ALL, INSIDE_ADDRESS, profile[INSIDE_ADDRESS], 1'b0, id);
+    ring_post(1'b1, NODE_TOP, TOP_CONTROL, 32'd0, 1'b0, second_id);
+    ring_wait(id, header, data);
+    if (!header[TAKEN] || header[REFUSED])
+      fail($sformatf("profile write under the hold answered %h", header));
+    ring_wait(second_id, header, data);
+    if (!header[REFUSED] || header[TAKEN] || !header[BUSY])
+      fail($sformatf("hold release behind an open lane handshake answered %h", header));
+    expect_status(STATUS_HOLD, 1'b1, "hold released behind an open lane handshake");
+    release_hold();
+    send_case();
+    wait_idle(limit);
+
+    // back-to-back packets
+    ring_post(1'b0, NODE_TOP, TOP_STATUS, '0, 1'b0, id);
+    ring_post(1'b0, 5, INSIDE_ADDRESS, 32'h5a5a_0001, 1'b0, id);
+    ring_post(1'b0, NODE_TOP, TOP_CLEAR, '0, 1'b0, id);
+    ring_post(1'b0, NODE_ALL, INSIDE_ADDRESS, 32'h5a5a_0002, 1'b0, id);
+    ring_post(1'b0, NODE_TOP, TOP_CONTROL, '0, 1'b0, second_id);
+    ring_wait(second_id, header, data);
+
+    // consecutive writes to one node
+    set_hold();
+    wait_stopped();
+    ring_write_retry(NODE_ALL, INSIDE_ADDRESS, GARBAGE);
+    ring_write_retry(7, INSIDE_ADDRESS + 2, GARBAGE);
+    ring_write_retry(NODE_TOP, TOP_CLEAR, GARBAGE_COLOR);
+    ring_post(1'b1, NODE_ALL, INSIDE_ADDRESS, profile[INSIDE_ADDRESS], 1'b0, id);
+    ring_post(1'b1, NODE_ALL, INSIDE_ADDRESS, GARBAGE, 1'b0, second_id);
+    ring_wait(id, header, data);
+    if (!header[TAKEN] || header[REFUSED])
+      fail($sformatf("first of two profile writes answered %h", header));
+    ring_wait(second_id, header, data);
+    if (header[TAKEN] || !header[REFUSED])
+      fail($sformatf("second of two profile writes answered %h", header));
+    ring_post(1'b1, 7, INSIDE_ADDRESS + 2, profile[INSIDE_ADDRESS + 2], 1'b0, id);
+    ring_post(1'b1, 7, INSIDE_ADDRESS + 2, GARBAGE, 1'b0, second_id);
+    ring_wait(id, header, data);
+    if (!header[TAKEN] || header[REFUSED])
+      fail($sformatf("first of two lane 7 writes answered %h", header));
+    ring_wait(second_id, header, data);
+    if (header[TAKEN] || !header[REFUSED])
+      fail($sformatf("second of two lane 7 writes answered %h", header));
+    ring_post(1'b1, NODE_TOP, TOP_CLEAR, clear_word[0], 1'b0, id);
+    ring_post(1'b1, NODE_TOP, TOP_CLEAR, GARBAGE_COLOR, 1'b0, second_id);
+    ring_wait(id, header, data);
+    if (!header[TAKEN] || header[REFUSED])
+      fail($sformatf("first of two CLEAR_COLOR writes answered %h", header));
+    ring_wait(second_id, header, data);
+    if (header[TAKEN] || !header[REFUSED])
+      fail($sformatf("second of two CLEAR_COLOR writes answered %h", header));
+    ring_read(NODE_TOP, TOP_CLEAR, data);
+    if (data !== clear_word[0])
+      fail($sformatf("CLEAR_COLOR reads %h after a refused write", data));
+    release_hold();
+    send_case();
+    wait_idle(limit);
+
+    // writes during a core reset
+    set_hold();
+    wait_stopped();
+    core_reset_assert(1'b0);
+    expect_status(STATUS_RESET, 1'b1, "core reset not reported");
+    ring_write(NODE_TOP, TOP_CLEAR, GARBAGE_COLOR, header);
+    if (header[TAKEN] || !(header[REFUSED] || header[BLOCKED]))
+      fail($sformatf("CLEAR_COLOR write during the core reset answered %h", header));
+    ring_post(1'b1, NODE_ALL, INSIDE_ADDRESS, GARBAGE, 1'b1, id);
+    ring_post(1'b1, 3, INSIDE_ADDRESS, GARBAGE, 1'b1, id);
+    ring_wait(id, header, data);
+    if (header[TAKEN] || !(header[REFUSED] || header[BLOCKED]))
+      fail($sformatf("lane write during the core reset answered %h", header));
+    core_reset_release(8, 1'b0);
+    wait_seg_ready();
+    wait_stopped();
+    ring_write_retry(NODE_TOP, TOP_CLEAR, clear_word[0]);
+    release_hold();
+    send_case();
+    wait_idle(limit);
+  endtask
+
+  task automatic run_workload(input string name);
+    real rate;
+    longint span;
+    string figure;
+    load_case(name);
+    setup_case(1'b1);
+    send_case();
+    wait_idle(20000 + 4 * beat_count * (blocks_per_record + 1));
+    span = record_last_cycle - record_mark_cycle;
+    if (records_taken <= 512 || span <= 0 || blocks_per_record < 3) begin
+      fail($sformatf("workload %s gives no rate: %0d records of %0d blocks", name, records_taken, blocks_per_record));
+      return;
+    end
+    rate = 100.0 * (records_taken - 512) * blocks_per_record * (case_kind == 1 ? 3 : 1) / span;
+    figure = case_kind == 1 ? "quadratic_rate_pct" : "capsule_rate_pct";
+    $display("workload %s: %0d records after record 512 in %0d cycles", name, records_taken - 512, span);
+    $display("FIGURE %s %0.2f", figure, rate);
+  endtask
+
+  initial begin : main_sequence
+    string test;
+    int seed;
+    test = "directed";
+    seed = 1;
+    void'($value$plusargs("test=%s", test));
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    power_up();
+
+    if (test == "directed")
+      run_directed();
+    else if (test == "random")
+      run_random("random");
+    else if (test == "pixlink")
+      run_pixlink("two_tiles");
+    else if (test == "reset_core")
+      run_reset_core("several_paths");
+    else if (test == "reset_ring")
+      run_reset_ring("random");
+    else if (test == "reset_min")
+      run_reset_min("capsule");
+    else if (test == "ring")
+      run_ring("workload_capsule", "several_paths");
+    else if (test == "workload_capsule" || test == "workload_quad")
+      run_workload(test);
+    else
+      fail({"unknown test ", test});
+
+    wait_clocks(50);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0 && mismatches == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors, %0d pixel mismatches", errors, mismatches);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
