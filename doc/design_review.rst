@@ -1,0 +1,209 @@
+Namaka-RAST design review
+=========================
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it and recomputing its budgets. Findings R1 to R13 were
+fixed in the plan. A second review of the revised plan found S1 to S4, which are
+fixed in the specification. No requirement was eased.
+
+Testbench runs are named by their plusargs, and lane runs are marked as such.
+A row marked covered has passed in the bench run of 2026-12-25
+(``signoff --only bench``), in which all 10 top runs and all 8 lane runs pass.
+Coverage and mutants pass at both levels in the same state of the RTL. A row
+marked open names the run that is still to be made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 28 24 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - ``pix_ready`` is 1, 0, 1 in three cycles. An output register loaded from
+       a registered copy of ``pix_ready`` either drops beat 1 or shows every
+       beat twice.
+     - high
+     - ``pix_ready`` drives the output register's load enable directly
+       (464 ps to about 133 flops), with a two-entry skid buffer ahead of it.
+       The load rule is completed by S1.
+     - +test=pixlink
+     - covered
+   * - R2
+     - Block (0,0) reads color-buffer macros 0, 1, 0, 1 and block (1,0) reads
+       1, 0, 1, 0, so a read meets a write-back. Word 15 of a row and word 0 of
+       the next share a macro, so the clear-behind collides 31 times a tile.
+     - high
+     - Each block's rows are read in the order that starts in the macro of the
+       current phase, with a write latency of three cycles. The clear write
+       follows its read by one cycle, and the stream idles one cycle at each
+       row end.
+     - color-buffer assertions in every run, +test=directed (adjacent blocks,
+       four cycles per block), +test=pixlink
+     - covered
+   * - R3
+     - A quadratic on block 5 is followed one cycle later by a path-end
+       capsule on block 9. The capsule returns 20 cycles earlier, the
+       compositor runs, and the quadratic's coverage is painted with the next
+       path's color.
+     - high
+     - The path end is a dispatcher marker. The compositor waits until the
+       path has nothing in flight, and the next path waits for the compositor.
+     - +test=directed (that pair with two paints), +test=random with seeds 1
+       and 2, assertion that no result reaches the accumulator while
+       compositing runs
+     - covered
+   * - R4
+     - A toggle request left at 1 after an odd number of writes makes a lone
+       ``rst_n`` replay the last write, and a lone ``ring_rst_n`` write the
+       held register. A write during a core reset cannot be refused.
+     - high
+     - Four-phase level handshake, idle at reset on both sides. Each reset is
+       crossed into the other domain, the held data is not reset, a refused
+       status is returned, and the minimum reset lengths cover the other
+       clock.
+     - +test=reset_core, +test=reset_ring, +test=reset_min, +test=ring, lane
+       +test=reset_core, +test=reset_ring, +test=reset_handshake and +test=ring
+     - covered
+   * - R5
+     - A profile write reaches lane 15 about 30 ring cycles (135 core cycles)
+       after lane 0, so the blocks evaluated in between mix two profiles. A
+       clear-color write during a stream changes the background mid-tile.
+     - high
+     - Lane and clear-color writes are taken only under the render hold with
+       the dispatcher stopped at a path boundary. The clear color is latched
+       when a stream starts.
+     - +test=ring (writes during a long path, clear-color writes mid-stream)
+     - covered
+   * - R6
+     - The macros power up random. One capsule path in block 0 then streams
+       2,032 random pixels, and a core reset at stream beat 200 leaves the old
+       tile in rows 12 to 31.
+     - high
+     - After every core reset the color buffer is filled with the clear color
+       while ``seg_ready`` is low. Untouched blocks read as zero coverage.
+     - +test=reset_core (``rst_n`` at beat 200 and mid-path) on RTL. The same
+       run on the netlist from random and all-ones macro contents is still to
+       be made
+     - covered on RTL, netlist open
+   * - R7
+     - With 4x3 blocks, blocks (0,0) and (0,1) share row pair 1 in one
+       accumulator word, so whole-word writes lose row 3 and the forward
+       misses. A 3-row block reads macros a, b, a and compositing falls below
+       four pixels per cycle.
+     - high
+     - Byte-masked writes, a forward keyed by word address, and a new
+       color-buffer mapping, to be reviewed if ``LANES`` = 12 were chosen.
+     - first synthesis of 2026-12-25, which set ``LANES`` = 16
+     - not needed
+   * - R8
+     - The binner cannot scale a ring-loaded profile. An unscaled ramp from 255
+       at -0.5 px to 0 at +0.5 px gives a pixel at +0.25 px coverage 23
+       instead of 64.
+     - medium
+     - The profile registers hold breakpoints times K and slopes divided by K,
+       and the model converts an unscaled profile into them.
+     - lane +test=ramp (stroke edges at the ramp offsets with the converted
+       ramp written over the ring), +test=directed (the ramp_edges case)
+     - covered
+   * - R9
+     - The insertion budget of 440 ps of trunk and 120 ps in a lane left out
+       the lane tree's depth. At 130 to 160 ps in a lane with the 5% late
+       derate the total reaches 600 to 630 ps against 595 ps.
+     - medium
+     - Trunk of BUFx16f every 100 um on double-width wire at 360 ps, lane tree
+       at 170 ps, (360 + 170) x 1.05 = 557 ps. Skew split 60 ps in a lane and
+       30 ps between lane pins. Ring trunk buffers BUFx8 or larger. In the top
+       placement run of 2026-12-25 the farthest lane clock pin lies about
+       130 um further than planned, which raises the estimate to about 600 to
+       620 ps, so the trunk must be faster than 36 ps per 100 um.
+     - the lane's first clock-tree report at SS, the flat insertion and skew
+       script at SS and FF for both clocks
+     - open, at risk
+   * - R10
+     - About 215 mW at TT is 1.7 W/mm2 over the lane rows and 2.6 W/mm2 over
+       four adjacent segment-list macros. A comparable grid fed at one point
+       per 50 um bump read 2.7%, over the top's former 2.0% share.
+     - medium
+     - The 3% is split as 2.5% for the top and 0.5% for a lane, sign-off gets
+       the bump pads as sources, and the segment-list macros stand as two
+       separated pairs.
+     - ``signoff --only ir`` at both levels, with the 378 assumed bumps as
+       1,134 sources on M9
+     - open
+   * - R11
+     - The size ceilings of 56,000 and 34,000 cells pass synthesis up to 84,000
+       and 51,000, twice the estimates.
+     - medium
+     - None. The ceilings stay at twice each estimate because synthesis
+       settings alone move the count by half. The own count against 28,000
+       and 17,000 and the lane-count rule hold the planned size.
+     - first synthesis of 2026-12-25 (``make synth-lane``, ``make
+       synth-top``), 28,971 lane cells and 20,505 top cells
+     - covered
+   * - R12
+     - The plan gave ``clk`` 25 ps of setup uncertainty in shift, where the
+       limits ask 100 ps.
+     - low
+     - The plan follows the limits.
+     - shift-mode timing in ``signoff``
+     - open
+   * - R13
+     - A clock gate whose test enable is held at 1 passes no edge in the
+       timer, so shift hold goes unrepaired. ``seg_ready`` cleared by the
+       distributed reset lags it. One record per two cycles gives one-block
+       capsule records half the peak.
+     - low
+     - The flow's constraints leave ``scan_en`` free. ``seg_ready`` is cleared
+       one edge ahead of the logic (S3). The sustained workload uses records
+       of three or more blocks.
+     - +test=reset_core, +test=workload_capsule, and shift hold in
+       ``signoff``
+     - covered, shift hold open
+   * - S1
+     - A frame writer that waits for ``pix_valid`` before raising
+       ``pix_ready`` never gets a beat, because the output register loads only
+       when ``pix_ready`` is high.
+     - high
+     - The output register loads when ``pix_ready`` is high or ``pix_valid``
+       is low. Color-buffer reads stop on free skid space, counting the reads
+       in flight.
+     - +test=pixlink, with a writer that raises ``pix_ready`` only after
+       ``pix_valid``
+     - covered
+   * - S2
+     - A release sent right behind a broadcast profile write clears the hold
+       while the write is still on its way to the later lanes, so lanes
+       render with different profiles.
+     - high
+     - The release acts at the ring exit after passing every lane, and only if
+       no lane's handshake was open (busy). Otherwise it is refused and sent
+       again. Writes behind a release in flight are blocked or refused.
+     - +test=ring, with a release right behind a profile write
+     - covered
+   * - S3
+     - An asynchronously asserted reset changes ``seg_ready`` and
+       ``pix_valid`` anywhere in the cycle, including at the binner's and the
+       frame writer's sampling edge.
+     - high
+     - Reset assertion is synchronized too, by a fully synchronous three-flop
+       synchronizer. The ``seg_ready`` and ``pix_valid`` flops are cleared
+       first and the logic behind them one cycle later, so both ports change
+       only at clock edges. The minimum reset length includes these stages.
+     - +test=reset_core and +test=reset_min, which check both ports low from
+       the fourth edge and changing only at clock edges
+     - covered
+   * - S4
+     - A clear color written under the hold misses the next tile, because the
+       buffer already holds the old color from the reset fill or the last
+       stream's clear-behind.
+     - medium
+     - When the hold is released after a clear-color write and no path has
+       been composited since the last fill or stream, the buffer is refilled
+       with the new color. Clear-color writes are refused during any fill.
+     - +test=ring and +test=reset_core, in which a clear color written before
+       a tile applies to it
+     - covered

@@ -1,0 +1,590 @@
+Namaka-RAST interface specification
+===================================
+
+This document gives what is seen at the ports and registers of ``rast_top`` and
+``rast_lane``. The record format, the arithmetic, the reset structure and the
+minimum reset lengths are in the specification. All data ports are sampled and
+driven at rising clock edges.
+
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 7 11 7 51
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - none
+     - west
+     - core reset, active low
+   * - ``seg_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - a beat is offered
+   * - ``seg_ready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - a beat can be taken, driven from a flop
+   * - ``seg_data``
+     - in
+     - 128
+     - ``clk``
+     - west
+     - record beat
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - west
+     - ring clock
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - none
+     - west
+     - ring reset, active low
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - west
+     - a ring word is offered
+   * - ``ring_in_data``
+     - in
+     - 32
+     - ``ring_clk``
+     - west
+     - ring word
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - west
+     - a ring word leaves
+   * - ``ring_out_data``
+     - out
+     - 32
+     - ``ring_clk``
+     - west
+     - ring word
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - west
+     - 0 in func, 1 in shift
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - west
+     - 0 in func, 1 in shift
+   * - ``scan_in``
+     - in
+     - 6
+     - see chains
+     - west
+     - chains 0 to 3 on ``clk``, 4 and 5 on ``ring_clk``
+   * - ``scan_out``
+     - out
+     - 6
+     - see chains
+     - west
+     - as ``scan_in``
+   * - ``pix_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - a pixel beat is offered
+   * - ``pix_ready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - the frame writer takes the beat
+   * - ``pix_data``
+     - out
+     - 128
+     - ``clk``
+     - east
+     - four RGBA8 pixels
+   * - ``pix_last``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - last beat of a tile
+
+Every port is registered within 100 um of its pin with no logic ahead of the
+register, except ``pix_ready``, which drives the pixel output register's load
+enable directly.
+
+
+Segment link
+------------
+
+A beat is taken at a rising edge of ``clk`` when ``seg_valid`` and
+``seg_ready`` are both high. The block acts only on taken beats, so a beat that
+is offered and withdrawn has no effect. ``seg_ready`` comes straight from a flop
+and does not depend on ``seg_valid`` in the same cycle. It is high while a
+segment-list bank is open for filling, and it may fall between the two beats of
+a record. The first beat taken after a reset is beat 0 of a record (record bits
+127:0), and taken beats then alternate between beat 0 and beat 1. Records are
+processed in the order taken.
+
+``seg_ready`` is low from the edge given in the specification's reset section
+while ``rst_n`` is low, and it stays low until the clear fill that follows the
+reset has ended, so no beat is taken while the logic behind the port is in reset
+or filling. Beats taken before ``seg_ready`` fell are discarded by the reset,
+together with the rest of the segment list.
+
+
+Pixel link
+----------
+
+A beat is taken at a rising edge of ``clk`` when ``pix_valid`` and
+``pix_ready`` are both high. The output register (``pix_valid``, ``pix_data``,
+``pix_last``) loads when ``pix_ready`` is high or ``pix_valid`` is low. The first
+beat is therefore offered without waiting for ``pix_ready``, and once
+``pix_valid`` is high the register holds its beat until it is taken. The frame
+writer may raise ``pix_ready`` before, with or after ``pix_valid``, and may hold
+it low for any number of cycles.
+
+A tile is 512 beats. Beat n carries row n / 16 (integer division), word n mod
+16, so bits 32k + 31 to 32k hold pixel (4 (n mod 16) + k, n / 16), with R in the
+low byte. ``pix_last`` is high on beat 511 only. Tiles leave in the order their
+tile_end records were taken.
+
+A core reset clears ``pix_valid`` at a clock edge without a transfer. The tile
+in progress is abandoned, and the next beat offered is beat 0 of a later tile.
+
+
+Lane ports
+----------
+
+All lane ports lie on the lane's pin edge. Every input is captured by a
+register at its pin and every output is launched from one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 7 11 52
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - distributed core reset, active low, synchronous
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ``ring_clk``
+     - distributed ring reset, active low, synchronous
+   * - ``lane_x``, ``lane_y``
+     - in
+     - 2, 2
+     - static
+     - strap tied at the top. Lane index k = 4 lane_y + lane_x
+   * - ``eval_valid``
+     - in
+     - 1
+     - ``clk``
+     - a request
+   * - ``eval_quad``
+     - in
+     - 1
+     - ``clk``
+     - 1 for a quadratic, 0 for a capsule
+   * - ``eval_data``
+     - in
+     - 213
+     - ``clk``
+     - bits 205:0 are record bits 205:0 (ax to half_width), 209:206 the block
+       column bx, 212:210 the block row by
+   * - ``cov_valid``
+     - out
+     - 1
+     - ``clk``
+     - a result
+   * - ``cov``
+     - out
+     - 8
+     - ``clk``
+     - coverage, valid with ``cov_valid``
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 32
+     - ``ring_clk``
+     - ring word from the previous node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 32
+     - ``ring_clk``
+     - ring word to the next node
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - static
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 3, 3
+     -
+     - chains 0 and 1 on ``clk``, chain 2 on ``ring_clk``
+
+A request with ``eval_valid`` high in cycle c gives exactly one result.
+``cov_valid`` is high in cycle c + 28 for a capsule and in cycle c + 49 for a
+quadratic, with ``cov`` equal to the model's coverage for lane (``lane_x``,
+``lane_y``). ``eval_quad`` and ``eval_data`` matter only in the cycle with
+``eval_valid`` high. The lane never stalls and returns nothing else.
+
+The lane requires that no two quadratic requests are 7 or 14 cycles apart and
+that no capsule request comes 21 cycles after a quadratic one. The top meets the
+first rule by sending quadratics only in cycles where its free-running modulo-3
+counter is 0, and the second by reserving that cycle. A lane assertion fails if
+the point unit's input is claimed twice in one cycle, and results after a
+broken rule are undefined.
+
+A lane reset (``rst_n`` low at an edge) drops every request in flight, and no
+``cov_valid`` follows for them. The lane registers ``rst_n`` and ``ring_rst_n``
+at its pins like every other input, so its own reset ends one cycle after the
+pin rises. A request in the first cycle after that is evaluated normally. A
+request in the cycle in which the pin has just risen is dropped. The top never
+sends one there, because its distributed lane reset is released before the
+dispatcher's.
+
+
+Register ring
+-------------
+
+A packet is two words, a header and then its data word. Each node counts valid
+words from its reset. The first valid word after a reset is a header, the next
+is its data, and so on. A word at ``ring_in`` in cycle c leaves ``ring_out`` in
+cycle c + 35, whatever packet it belongs to, so words leave in the order they
+entered with the gaps kept. A node only sets bits 3 to 0 of a header, and the
+sender sends them as 0.
+
+Gaps between words are allowed, with one limit. The data word of a write to
+node 16 must enter ``ring_in`` no more than 32 ring cycles after its header. A
+release sent with a longer gap is not recognised at the exit node, and the
+entry node then treats it as in flight until the next ring reset.
+
+.. list-table:: Header word
+   :header-rows: 1
+   :widths: 10 14 26 50
+
+   * - Bits
+     - Field
+     - Set by
+     - Meaning
+   * - 31
+     - write
+     - sender
+     - 1 for a write, 0 for a read
+   * - 30:29
+     - zero
+     - sender
+     - passed through
+   * - 28:24
+     - node
+     - sender
+     - 0 to 15 lane k, 16 top, 31 all lanes. Other values address no node
+   * - 23:16
+     - address
+     - sender
+     - register address in the node
+   * - 15:4
+     - zero
+     - sender
+     - passed through
+   * - 3
+     - blocked
+     - top entry node
+     - a lane or clear-color write that may not be taken now (see below). No
+       node takes a blocked packet
+   * - 2
+     - busy
+     - every lane node
+     - the node's ring-to-core handshake was open when the header passed. Set
+       on every packet
+   * - 1
+     - refused
+     - addressed node
+     - the node did not take the write
+   * - 0
+     - taken
+     - addressed node
+     - the node took the write or answered the read
+
+The data word of a write carries the value. The data word of a read leaves with
+the register value (top) or unchanged (lanes).
+
+Lane registers
+~~~~~~~~~~~~~~
+
+The profile registers are core-domain registers written over the ring. They are
+write-only and have no reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Address
+     - Bits 31:16
+     - Bits 15:0
+   * - 2j (j = 0 to 15)
+     - slp[j], signed, coverage 8.8 per distance unit, times 2^6
+     - brk[j], signed, distance unit K/256 px
+   * - 2j + 1
+     - zero
+     - val[j], unsigned, coverage 8.8
+
+A lane node acts on a packet whose node field is its own index k or 31.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Packet at a lane node
+     - Outcome
+   * - write, address 0 to 31, not blocked, handshake idle, core out of reset
+     - taken, and the register is written once through the handshake
+   * - write, address 0 to 31, not blocked, handshake open
+     - refused, no effect
+   * - write, address 0 to 31, not blocked, core in reset
+     - refused, no effect
+   * - write, blocked
+     - neither bit set, no effect
+   * - read, address 0 to 31
+     - taken, data word unchanged
+   * - any access to address 32 to 255
+     - neither bit set, no effect
+
+A packet to node 31 is handled by every lane on its own, and the header leaves
+with the OR of their bits. A broadcast write has reached every lane when it
+leaves with taken set and refused clear. If refused is set, the whole packet is
+sent again, and lanes that took it the first time are written again with the
+same value.
+
+Top registers
+~~~~~~~~~~~~~
+
+The top is node 16. Reads are answered at the entry node from ring-domain
+copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 17 9 40 26
+
+   * - Addr
+     - Name
+     - Access
+     - Bits
+     - Reset
+   * - 0
+     - CONTROL
+     - rw
+     - 0 render hold. 31:1 read as 0
+     - 0 on ``ring_rst_n``
+   * - 1
+     - CLEAR_COLOR
+     - rw
+     - RGBA8, R in 7:0, A in 31:24
+     - ring copy 0 on ``ring_rst_n``, core copy 0 on ``rst_n``
+   * - 2
+     - STATUS
+     - ro
+     - 0 stopped, 1 core in reset, 2 hold. 31:3 read as 0
+     - follows the state
+
+STATUS bit 0 (stopped) is high when the core sees the hold set and the
+dispatcher is at a path boundary with no evaluation in flight. It does not wait
+for the back end, which can still be compositing, streaming or filling. Bit 1
+is high while the ring side sees the core domain in reset. Bits 0 and 1 are
+synchronized copies of core-domain state and lag it by up to three ring cycles.
+CLEAR_COLOR reads the ring copy, which is the last value written since the last
+ring reset. The core uses its own copy, which is the last value taken since the
+last core reset. After one reset alone the two copies can differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Packet at node 16
+     - Acts at
+     - Outcome
+   * - read of address 0 to 2
+     - entry
+     - taken, data word replaced by the register value
+   * - write CONTROL with bit 0 = 1
+     - entry
+     - refused while a release is in flight. Otherwise the hold is set as the
+       data word passes the entry node, and taken is set as the header passes
+       the exit node
+   * - write CONTROL with bit 0 = 0 (a release)
+     - exit
+     - refused at the entry while a release is in flight. At the exit, if the
+       header arrives with busy clear and the top's own handshake is idle, the
+       hold is cleared and taken is set. Otherwise refused is set and the hold
+       stays set
+   * - write CLEAR_COLOR
+     - entry
+     - blocked while the hold is clear or stopped is not seen. Otherwise
+       refused while a release is in flight, the core is in reset, a clear fill
+       runs or a refill is pending, or the top's handshake is open. Otherwise
+       taken, and the core copy is written through the handshake
+   * - write STATUS, any access to address 3 to 255
+     - entry
+     - neither bit set, no effect
+
+The entry node sets blocked on a lane write (node 0 to 15 or 31) while the hold
+is clear, while stopped is not seen, or while a release is in flight. A release
+is in flight from the cycle its data word passes the entry node until its
+header passes the exit node.
+
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Results for one block in consecutive cycles, or at any spacing within a
+       path, in any order of kinds
+     - the block holds the byte maximum of all the path's results for it,
+       whatever their order. Consecutive updates of one block are served by
+       the accumulator's forward
+   * - Results for different blocks in consecutive cycles
+     - each block holds its own maximum. The blocks do not interact
+   * - Accumulator read port, accumulation and compositing
+     - never at once. The compositor starts after the accumulator has drained
+       and the next path's first request waits for the compositor
+   * - Color-buffer macros, compositor reads and write-backs of horizontally
+       or vertically adjacent blocks
+     - never two accesses to one macro in a cycle (asserted in the compositor,
+       the pixel output and the color buffer). A path's touched blocks take
+       four cycles each, back to back
+   * - Stream read and clear-behind write
+     - the write of a word follows its read by exactly one cycle, in the same
+       macro, while the next read uses the other macro. One read cycle stays
+       idle at each row end
+   * - Stream, compositing and fills
+     - never at once. The back end composites a path, then streams the tile if
+       the path ends it, then runs any refill that is due
+   * - Step unit, quadratics 7 or 14 cycles apart
+     - not allowed by the lane's request rule, prevented by the modulo-3 slots
+   * - Point unit, a capsule 21 cycles after a quadratic
+     - not allowed by the lane's request rule, prevented by the reservation
+   * - Lane write while the hold is clear, before stopped is seen, or behind a
+       release in flight
+     - blocked, no effect
+   * - Lane write under the hold with stopped seen
+     - taken, unless refused as below. Every path that starts after the hold is
+       released uses the new value, and no path uses a mix
+   * - Write to a node whose core domain is in reset
+     - refused, once the node sees the reset
+   * - Write that reaches a node within the crossing time after ``rst_n``
+       falls, before the node sees the reset
+     - may be reported taken. The register then holds its old or its new
+       value, either is allowed
+   * - Write to a node during ``ring_rst_n``
+     - lost with the packet, no effect
+   * - Either reset while a handshake is open
+     - the write is made once or not at all. No write is made after a reset
+       without a new packet
+   * - Two writes to one node in consecutive packets
+     - the handshake stays open for at least four ring cycles, so the second
+       write is refused and the register holds the first value until the
+       second is sent again
+   * - Release while a lane's handshake is open
+     - refused at the exit node, the hold stays set. Sent again, it is taken
+       once every handshake has closed
+   * - Hold set or second release behind a release in flight
+     - refused at the entry node
+   * - CLEAR_COLOR write during a clear fill, or while a refill waits
+     - refused
+   * - CLEAR_COLOR write while a tile is streamed
+     - taken. The stream keeps the color it latched, and the new color is
+       filled in when the hold is released if no path has been composited
+       since the stream started
+   * - CLEAR_COLOR write while the current tile holds a composited path
+     - taken. The current tile keeps its old background, and the next tile
+       gets the new color through the stream's clear-behind
+
+
+First access after each reset
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Reset
+     - Access in the first cycle after release
+     - Outcome
+   * - ``rst_n``
+     - beat offered on the segment link
+     - not taken until ``seg_ready`` rises after the clear fill (256 cycles),
+       then taken as beat 0 of a record
+   * - ``rst_n``
+     - ``pix_ready`` high
+     - no effect, ``pix_valid`` stays low until a tile is streamed
+   * - ``rst_n``
+     - lane write under the hold
+     - refused while the node still sees the core in reset, taken afterwards,
+       never lost
+   * - ``rst_n``
+     - CLEAR_COLOR write under the hold
+     - refused until the clear fill has ended and the node sees it
+   * - ``rst_n`` (lane)
+     - request at the lane's inputs in the first cycle after the registered
+       reset ends (the second cycle with the pin high)
+     - evaluated normally
+   * - ``ring_rst_n``
+     - word at ``ring_in``
+     - not allowed before the sixth rising edge of ``ring_clk`` at which
+       ``ring_rst_n`` is high. A word at one of the first three edges is
+       dropped. A word at the fourth or fifth edge can be counted by the entry
+       node and not by the lanes, which puts them out of step until the next
+       ring reset. From the sixth edge the first word taken is a header
+   * - ``ring_rst_n`` (lane)
+     - word at the lane's ring input in the first cycle after the registered
+       reset ends (the second ring cycle with the pin high)
+     - taken as a header
