@@ -1,0 +1,57 @@
+Runs
+====
+
+Each row is one run that decided something. The records beside this file give
+the cause, the fix and the report lines. Timing is at SS (0.63 V, 100 C) with
+scan flops, clock gates, the 5% derate and the clock uncertainty, on ideal
+clocks until a tree is built. Area is the placed standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 9 9 9 9 7 19
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area, cells
+   * - `lane-first-synthesis <2026-12-25-lane-first-synthesis.rst>`_
+     - lane
+     - synthesis
+     - met (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 4,128 um2, 28,303 cells
+   * - `lane-placement <2026-12-25-lane-placement.rst>`_
+     - lane
+     - detailed placement
+     - +33.9
+     - 0
+     - +8.7
+     - 0
+     - not run
+     - 4,852 um2, 30,888 cells
+   * - `top-placement <2026-12-25-top-placement.rst>`_
+     - top
+     - detailed placement
+     - +59.5
+     - 0
+     - +39.4
+     - 0
+     - not run
+     - 20,505 own cells after synthesis
+   * - `top-bench-first <2026-12-25-top-bench-first.rst>`_
+     - top
+     - RTL bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 of 10 runs, then 10 of 10
