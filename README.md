@@ -33,7 +33,7 @@ routing are not built yet. No whole `signoff run` has been made at either level.
 | Slice-column registers | at least 60% of lane flops, within 1 um of site | 67.6%, 0.000 um (lane's own layout) | lane-placement |
 | Placed WNS at SS, lane | within 44 ps of 0 | +33.9 ps, TNS 0, hold +8.7 ps | lane-placement |
 | Placed WNS at SS, top | within 44 ps of 0 | +59.5 ps, lanes untimed | top-placement |
-| SLVT share | at most 32% per level | lane 18.5% placed; top not measured | lane-placement |
+| SLVT share | at most 32% per level | lane 18.5%, top 9.2% of placed cells | lane-placement, top-placement |
 | Capsule rate | at least 95% of peak | 100.04% | top-bench-first |
 | Quadratic rate | at least 95% of peak | 100.10% | top-bench-first |
 | Bit-exact against the model | every run | 10 of 10 top runs, 8 of 8 lane runs | top-bench-first |
