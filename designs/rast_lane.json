@@ -34,6 +34,7 @@
       "+test=random_a",
       "+test=random_b",
       "+test=extreme",
+      "+test=newton",
       "+test=ring",
       "+test=reset_core",
       "+test=reset_ring",

@@ -69,6 +69,7 @@
       "+test=directed",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=lane_sweep",
       "+test=pixlink",
       "+test=reset_core",
       "+test=reset_ring",

@@ -19,6 +19,9 @@ module rast_lane_tb;
   localparam int BUSY = 2;
   localparam int RING_REPLY_CYCLES = 24;
   localparam int IDLE_PROBES = 40;
+  localparam int LONG_RESET_CYCLES = 48;
+  localparam int RESET_PROBES = 8;
+  localparam int WRITE_TAKEN_CYCLES = 9;
   localparam real WATCHDOG_NS = 200000.0;
   localparam int MAX_ERRORS = 10;
 
@@ -98,6 +101,11 @@ module rast_lane_tb;
   // ring
   logic [31:0] ring_words [$];
   bit ring_checking = 1'b0;
+  realtime reset_fall_ns = 0.0;
+  realtime reset_rise_ns = 0.0;
+
+  always @(negedge rst_n) reset_fall_ns = $realtime;
+  always @(posedge rst_n) reset_rise_ns = $realtime;
 
   function automatic void finish_bench();
     if (errors == 0) begin
@@ -584,8 +592,51 @@ module rast_lane_tb;
     write_register(own_index(), address, profile[address][31:0]);
   endtask
 
+  // A write taken just before rst_n falls leaves the handshake open. The lane's pin register,
+  // the two-stage crossing and the request's clearing edge take at most one clk period and
+  // three ring periods, so a header captured later in the reset must find both sides idle
+  // and be refused without busy.
+  task automatic reset_during_handshake(input int address, input int core_delay, input int ring_delay);
+    logic [2:0] status;
+    logic [31:0] header;
+    realtime captured [RESET_PROBES];
+    header = ring_header(1, own_index(), address, 0);
+    wait_idle();
+    @(negedge ring_clk);
+    fork
+      begin
+        ring_drive(header);
+        ring_word(profile[address][31:0]);
+        ring_idle(1 + ring_delay);
+        for (int n = 0; n < RESET_PROBES; n++) begin
+          ring_word(header);
+          captured[n] = $realtime + RING_PERIOD_NS / 2.0;
+          ring_word(profile[address][31:0]);
+        end
+        ring_idle(1);
+      end
+      begin
+        repeat (WRITE_TAKEN_CYCLES + core_delay) @(negedge clk);
+        core_reset(LONG_RESET_CYCLES, 1'b0);
+      end
+    join
+    ring_answer(header, profile[address][31:0], status);
+    expect_status(status, 3'b001, "write ahead of a core reset");
+    for (int n = 0; n < RESET_PROBES; n++) begin
+      ring_answer(header, profile[address][31:0], status);
+      if (captured[n] > reset_fall_ns + OTHER_CLOCK_CYCLES * RING_PERIOD_NS + period_ns && captured[n] < reset_rise_ns) begin
+        expect_status(status, 3'b010, $sformatf("write %0.1f ns into a core reset", captured[n] - reset_fall_ns));
+      end else if (status[TAKEN] && status[REFUSED]) begin
+        fail($sformatf("write around a core reset: status %03b", status));
+      end
+    end
+  endtask
+
   task automatic run_reset_handshake();
     start_case("random_a");
+    for (int offset = 0; offset < 9; offset++) begin
+      for (int parity = 0; parity < 2; parity++) reset_during_handshake((offset * 3 + parity) % PROFILE_WORDS, offset, parity);
+    end
     for (int offset = 0; offset < 40; offset++) interrupted_write(offset % PROFILE_WORDS, offset, -1);
     for (int offset = 0; offset < 10; offset++) interrupted_write((offset * 7) % PROFILE_WORDS, -1, offset);
     for (int offset = 0; offset < 6; offset++) interrupted_write((offset * 5) % PROFILE_WORDS, 4 * offset, offset);
@@ -608,6 +659,7 @@ module rast_lane_tb;
       "random_a": run_vectors(0);
       "random_b": run_vectors(30);
       "extreme": run_vectors(10);
+      "newton": run_vectors(20);
       "ring": run_ring();
       "reset_core": run_reset_core();
       "reset_ring": run_reset_ring();

@@ -26,6 +26,11 @@ module rast_top_tb;
   localparam int RING_WRITE_GAP = 10;
   localparam int RETRY_LIMIT = 40;
 
+  // CLEAR_COLOR writes through a fill, the last posted well inside its 256 cycles
+  localparam int FILL_WRITES = 6;
+  localparam int FILL_WRITE_GAP = 6;
+  localparam int FILL_REFUSED_FROM = 2;
+
   // a path longer than one segment-list bank keeps the dispatcher in mid-path while its end is held back
   localparam int LONG_PATH_RECORDS = 300;
 
@@ -824,6 +829,13 @@ module rast_top_tb;
     end
   endtask
 
+  task automatic run_sweep(input string name);
+    load_case(name);
+    setup_case(1'b1);
+    send_case();
+    wait_idle(10000 + 2000 * tile_count + 8 * beat_count);
+  endtask
+
   task automatic run_random(input string name);
     load_case(name);
     setup_case(1'b1);
@@ -872,6 +884,7 @@ module rast_top_tb;
     logic [31:0] id;
     logic [31:0] header;
     logic [31:0] data;
+    logic [31:0] fill_ids [FILL_WRITES];
     int limit;
     load_case(name);
     setup_case(1'b1);
@@ -921,11 +934,25 @@ module rast_top_tb;
     send_empty_tile(32'h0);
     core_reset_release(8, 1'b0);
 
-    // first-cycle CLEAR_COLOR write kept out
-    ring_post(1'b1, NODE_TOP, TOP_CLEAR, GARBAGE_COLOR, 1'b1, id);
-    ring_wait(id, header, data);
-    if (!header[REFUSED] && !header[BLOCKED])
-      fail($sformatf("CLEAR_COLOR write during the fill answered %h", header));
+    // CLEAR_COLOR writes from the first cycle on, all through the fill
+    // once the hold and the stop are seen again the fill itself refuses them
+    for (int n = 0; n < FILL_WRITES; n++) begin
+      if (n > 0)
+        wait_ring_clocks(FILL_WRITE_GAP);
+      if (seg_ready)
+        fail("seg_ready rose before the fill writes were sent");
+      ring_post(1'b1, NODE_TOP, TOP_CLEAR, GARBAGE_COLOR, 1'b1, fill_ids[n]);
+    end
+    for (int n = 0; n < FILL_WRITES; n++) begin
+      ring_wait(fill_ids[n], header, data);
+      if (!header[REFUSED] && !header[BLOCKED])
+        fail($sformatf("CLEAR_COLOR write %0d during the fill answered %h", n, header));
+      if (n >= FILL_REFUSED_FROM && (!header[REFUSED] || header[BLOCKED]))
+        fail($sformatf("CLEAR_COLOR write %0d under the hold during the fill answered %h, not refused", n, header));
+    end
+    ring_read(NODE_TOP, TOP_CLEAR, data);
+    if (data !== clear_word[0])
+      fail($sformatf("CLEAR_COLOR reads %h after writes during the fill", data));
     wait_seg_ready();
     wait_stopped();
     release_hold();
@@ -1090,6 +1117,7 @@ module rast_top_tb;
   task automatic run_ring(input string long_name, input string name);
     logic [31:0] id;
     logic [31:0] second_id;
+    logic [31:0] third_id;
     logic [31:0] header;
     logic [31:0] data;
     int path_end;
@@ -1196,6 +1224,28 @@ module rast_top_tb;
     send_case();
     wait_idle(limit);
 
+    // CLEAR_COLOR write and hold set behind a release in flight
+    set_hold();
+    wait_stopped();
+    ring_post(1'b1, NODE_TOP, TOP_CONTROL, 32'd0, 1'b0, id);
+    ring_post(1'b1, NODE_TOP, TOP_CLEAR, GARBAGE_COLOR, 1'b1, second_id);
+    ring_post(1'b1, NODE_TOP, TOP_CONTROL, 32'd1, 1'b1, third_id);
+    ring_wait(id, header, data);
+    if (!header[TAKEN] || header[REFUSED])
+      fail($sformatf("hold release answered %h", header));
+    ring_wait(second_id, header, data);
+    if (!header[REFUSED] || header[TAKEN] || header[BLOCKED])
+      fail($sformatf("CLEAR_COLOR write behind a release in flight answered %h", header));
+    ring_wait(third_id, header, data);
+    if (!header[REFUSED] || header[TAKEN])
+      fail($sformatf("hold set behind a release in flight answered %h", header));
+    expect_status(STATUS_HOLD, 1'b0, "hold set behind a release in flight");
+    ring_read(NODE_TOP, TOP_CLEAR, data);
+    if (data !== clear_word[0])
+      fail($sformatf("CLEAR_COLOR reads %h after a write behind a release", data));
+    send_case();
+    wait_idle(limit);
+
     // back-to-back packets
     ring_post(1'b0, NODE_TOP, TOP_STATUS, '0, 1'b0, id);
     ring_post(1'b0, 5, INSIDE_ADDRESS, 32'h5a5a_0001, 1'b0, id);
@@ -1296,6 +1346,8 @@ module rast_top_tb;
       run_directed();
     else if (test == "random")
       run_random("random");
+    else if (test == "lane_sweep")
+      run_sweep("lane_sweep");
     else if (test == "pixlink")
       run_pixlink("two_tiles");
     else if (test == "reset_core")

@@ -14,7 +14,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
-from rast_model.lane import evaluate  # noqa: E402
+from rast_model.lane import CORDIC_GAIN, RECIP_VALUE, evaluate, pixel_center  # noqa: E402
 from rast_model.profile import ramp_profile, scale_profile  # noqa: E402
 from rast_model.record import Record, make_segment  # noqa: E402
 from rast_model.tile import BLOCK_COLUMNS, BLOCK_ROWS, BLOCK_SIZE, render  # noqa: E402
@@ -35,6 +35,10 @@ WORKLOAD_RECORDS = 2048
 WORKLOAD_BLOCKS = 3
 RAMP_HALF_WIDTH = 2.0
 RAMP_OFFSETS = (-0.25, 0.0, 0.25)
+RECIP_ENTRIES = len(RECIP_VALUE)
+FRACTION_BITS = 9
+TILE_BLOCKS = BLOCK_COLUMNS * BLOCK_ROWS
+LANES = BLOCK_SIZE * BLOCK_SIZE
 
 
 def capsule(start, end, half_width, paint, **flags):
@@ -79,6 +83,14 @@ def extreme_profile():
     breakpoints = [-32768, -20000, -4000, -1000, -300, -100, -10, -1, 0, 1, 10, 100, 300, 1000, 4000, 32767]
     values = [65535, 0, 65535, 32768, 0, 65535, 127, 128, 383, 384, 65408, 65407, 1, 0, 65535, 0]
     slopes = [-32768, 32767, -32768, 32767, 0, -1, 1, -32768, 32767, -300, 300, -32768, 32767, 12, -12, 32767]
+    return breakpoints, values, slopes
+
+
+def sweep_profile():
+    # a steep edge around distance 0, then wide segments out to the last breakpoint's reach
+    breakpoints = [-32768, -211, -105, 0, 105, 211, 600, 1500, 3000, 5000, 8000, 12000, 16000, 20000, 24000, 32767]
+    values = [65535, 65535, 49600, 32700, 16400, 0, 7500, 11700, 28100, 14500, 40300, 18400, 32500, 16500, 38800, 8000]
+    slopes = [0, -9600, -10300, -9900, -9917, 1234, 300, 700, -290, 413, -350, 181, -205, 357, 100, 52]
     return breakpoints, values, slopes
 
 
@@ -195,6 +207,73 @@ def far_stroke(rng, quad):
     return capsule(corner(), corner(), half_width, 0)
 
 
+def short_line(rng, pixel_x, pixel_y, divisor_bits):
+    """Quadratic with its control point midway, so its Newton divisor is kbb alone.
+
+    The chord is sized so that kbb has the given bit length (1 to 7), which puts the
+    normalizing shift and the step's range check at their small-exponent end.
+    """
+    while True:
+        length = math.sqrt(rng.uniform(1 << (divisor_bits - 1), 1 << divisor_bits) / 16.0)
+        angle = rng.uniform(0.0, 2.0 * math.pi)
+        along_x, along_y = math.cos(angle), math.sin(angle)
+        half_width = rng.uniform(0.3, 2.0)
+        along = rng.uniform(-0.5, 1.5) * length
+        across = half_width + rng.uniform(-1.0, 1.0)
+        start = (pixel_x - along * along_x - across * along_y, pixel_y - along * along_y + across * along_x)
+        middle = (start[0] + along_x * length / 2, start[1] + along_y * length / 2)
+        end = (start[0] + along_x * length, start[1] + along_y * length)
+        rec = quadratic(start, middle, end, half_width, 0)
+        if rec.ax == 0 and rec.ay == 0 and rec.kbb.bit_length() == divisor_bits:
+            return rec
+
+
+def held_quadratic(rng, block_x, block_y, lane_x, lane_y, divisor, t_target, profile):
+    """Quadratic whose first Newton pass alone moves t, from 0 towards t_target.
+
+    The seed is 0, kbb is the first pass's divisor and kaa = -kbb, so the divisor is
+    negative beyond t = 0.577 and the second and third passes keep t. A t_target
+    above 1 gives a step beyond the step's range. The axis passes a few raw units
+    from the pixel where t settles, and the half width puts the pixel on the
+    profile's edge, so that one unit of t shows in the coverage.
+    """
+    px, py = pixel_center(block_x, block_y, lane_x, lane_y)
+    settled = min(t_target, 1.0)
+    axis_x = min(32000, int(round(math.sqrt(64.0 * divisor * t_target / settled))))
+    reach = int(round(axis_x * settled)) + rng.randint(-24, 24)
+    rec = Record(bx=axis_x, cx=px - reach, cy=py, kaa=-divisor, kbb=divisor, quad=1)
+    trace = {}
+    evaluate(rec, block_x, block_y, lane_x, lane_y, profile, trace)
+    rec.half_width = min(65535, max(0, trace["magnitude"] + rng.randint(-150, 150)))
+    return rec
+
+
+def table_divisor(entry, fraction, exponent):
+    return (((64 + entry) << FRACTION_BITS) + fraction) << (exponent - 15)
+
+
+def range_divisor(rng):
+    """Divisor and target for a first step of any size from 2^14 to about 2^38, at any exponent."""
+    exponent = rng.randint(0, 22)
+    divisor = rng.randrange(1 << exponent, 1 << (exponent + 1))
+    room = (1 << 24) // divisor
+    t_target = 2.0 ** rng.uniform(0.0, math.log2(max(room, 2)) - 0.1)
+    return divisor, max(0.62, t_target)
+
+
+def offset_capsule(rng, block_x, block_y, lane_x, lane_y, distance, radius_px):
+    """Point capsule radius_px from the pixel, with the half width that gives about the wanted distance."""
+    pixel_x = BLOCK_SIZE * block_x + lane_x + 0.5
+    pixel_y = BLOCK_SIZE * block_y + lane_y + 0.5
+    angle = rng.uniform(0.0, 2.0 * math.pi)
+    point = (pixel_x + radius_px * math.cos(angle), pixel_y + radius_px * math.sin(angle))
+    rec = capsule(point, point, 0.0, 0)
+    trace = {}
+    evaluate(rec, block_x, block_y, lane_x, lane_y, ramp_profile(), trace)
+    rec.half_width = min(65535, max(0, trace["magnitude"] - distance))
+    return rec
+
+
 def lane_group(rng, lane_x, lane_y, count, make):
     requests = []
     for _ in range(count):
@@ -263,7 +342,105 @@ def lane_cases(output):
     for lane_x, lane_y in lane_positions(rng):
         requests += lane_group(rng, lane_x, lane_y, 30, extreme_request)
     summaries.append(write_lane_case(output, "extreme", requests, extreme_profile()))
+
+    # newton passes: every reciprocal entry, small divisors and steps past the range
+    rng = random.Random(505)
+    entries = [(entry, fraction) for entry in range(RECIP_ENTRIES)
+               for fraction in (rng.randrange(1 << FRACTION_BITS), rng.randrange(256, 1 << FRACTION_BITS))]
+    rng.shuffle(entries)
+    per_lane = len(entries) // LANES
+    requests = []
+    for lane_x, lane_y in lane_positions(rng):
+        group = []
+        for _ in range(per_lane):
+            entry, fraction = entries.pop()
+            divisor = table_divisor(entry, fraction, rng.randint(18, 22))
+            block_x, block_y = rng.randrange(BLOCK_COLUMNS), rng.randrange(BLOCK_ROWS)
+            t_target = rng.uniform(0.62, 0.95)
+            rec = held_quadratic(rng, block_x, block_y, lane_x, lane_y, divisor, t_target, ramp_profile())
+            group.append((rec, block_x, block_y, lane_x, lane_y))
+        for _ in range(8):
+            divisor, t_target = range_divisor(rng)
+            block_x, block_y = rng.randrange(BLOCK_COLUMNS), rng.randrange(BLOCK_ROWS)
+            rec = held_quadratic(rng, block_x, block_y, lane_x, lane_y, divisor, t_target, ramp_profile())
+            group.append((rec, block_x, block_y, lane_x, lane_y))
+        for divisor_bits in range(1, 8):
+            group += lane_group(rng, lane_x, lane_y, 2, lambda x, y, q: short_line(rng, x, y, divisor_bits))
+        rng.shuffle(group)
+        requests += group
+    summaries.append(write_lane_case(output, "newton", requests, ramp_profile()))
     return summaries
+
+
+def block_tiles(rng, targets, make):
+    """One path a tile, each record confined to its own block, so every pixel shows one result.
+
+    targets are (lane_x, lane_y, item) and make(block_x, block_y, lane_x, lane_y, item) gives
+    the record aimed at that lane's pixel.
+    """
+    records = []
+    for first in range(0, len(targets), TILE_BLOCKS):
+        blocks = [(block_x, block_y) for block_y in range(BLOCK_ROWS) for block_x in range(BLOCK_COLUMNS)]
+        rng.shuffle(blocks)
+        for (block_x, block_y), (lane_x, lane_y, item) in zip(blocks, targets[first:first + TILE_BLOCKS]):
+            rec = make(block_x, block_y, lane_x, lane_y, item)
+            rec.block_x0, rec.block_x1, rec.block_y0, rec.block_y1 = block_x, block_x, block_y, block_y
+            rec.paint = 0xFFFFFFFF
+            records.append(rec)
+        records[-1].path_end = 1
+        records[-1].tile_end = 1
+    return records
+
+
+def lane_sweep(rng):
+    profile = sweep_profile()
+    lanes = [(k % BLOCK_SIZE, k // BLOCK_SIZE) for k in range(LANES)]
+    breakpoints = profile[0] + [profile[0][-1] + 65535]
+    gain = 256 * CORDIC_GAIN
+
+    # every reciprocal entry in every lane
+    targets = [(lane_x, lane_y, entry) for lane_x, lane_y in lanes for entry in range(RECIP_ENTRIES)]
+    rng.shuffle(targets)
+
+    def table_record(block_x, block_y, lane_x, lane_y, entry):
+        divisor = table_divisor(entry, rng.randrange(256, 1 << FRACTION_BITS), rng.randint(18, 22))
+        return held_quadratic(rng, block_x, block_y, lane_x, lane_y, divisor, rng.uniform(0.62, 0.95), profile)
+
+    records = block_tiles(rng, targets, table_record)
+
+    # every profile segment in every lane, then magnitudes up to the CORDIC's far range
+    targets = [(lane_x, lane_y, segment) for lane_x, lane_y in lanes for segment in range(16)]
+    targets += [(*rng.choice(lanes), -1) for _ in range(TILE_BLOCKS)]
+    rng.shuffle(targets)
+
+    def distance_record(block_x, block_y, lane_x, lane_y, segment):
+        if segment >= 0:
+            distance = rng.randrange(breakpoints[segment], breakpoints[segment + 1])
+            reach = rng.uniform(max(0, distance), distance + 65535)
+        else:
+            reach = gain * rng.choice([rng.uniform(340.0, 388.0), rng.uniform(0.0, 340.0)])
+            distance = rng.randrange(max(breakpoints[1], int(reach) - 65535), int(reach) + 1)
+        return offset_capsule(rng, block_x, block_y, lane_x, lane_y, distance, reach / gain)
+
+    records += block_tiles(rng, targets, distance_record)
+
+    # small divisors and steps past the range
+    targets = [(*rng.choice(lanes), rng.randint(0, 7)) for _ in range(TILE_BLOCKS)]
+
+    def step_record(block_x, block_y, lane_x, lane_y, divisor_bits):
+        if divisor_bits == 0:
+            divisor, t_target = range_divisor(rng)
+            return held_quadratic(rng, block_x, block_y, lane_x, lane_y, divisor, t_target, profile)
+        pixel_x = BLOCK_SIZE * block_x + lane_x + 0.5
+        pixel_y = BLOCK_SIZE * block_y + lane_y + 0.5
+        rec = short_line(rng, pixel_x, pixel_y, divisor_bits)
+        trace = {}
+        evaluate(rec, block_x, block_y, lane_x, lane_y, profile, trace)
+        rec.half_width = min(65535, max(0, trace["magnitude"] + rng.randint(-150, 150)))
+        return rec
+
+    records += block_tiles(rng, targets, step_record)
+    return records, profile
 
 
 def random_path(rng, paint, tile_end):
@@ -389,6 +566,10 @@ def top_cases(output):
         output, "workload_capsule", workload(rng, False), ramp, 0, KIND_CAPSULES, WORKLOAD_BLOCKS))
     summaries.append(write_top_case(
         output, "workload_quad", workload(rng, True), ramp, 0, KIND_QUADRATICS, WORKLOAD_BLOCKS))
+
+    rng = random.Random(808)
+    records, profile = lane_sweep(rng)
+    summaries.append(write_top_case(output, "lane_sweep", records, profile, 0, KIND_MIXED))
     return summaries
 
 
