@@ -1,5 +1,5 @@
 source flow/common/libraries.tcl
 set out $::env(LANE_DIR)
-read_db $out/7_place.odb
+read_db $out/final.odb
 
 write_abstract_lef -bloat_occupied_layers $out/rast_lane.lef

@@ -18,7 +18,7 @@ set pin_keepout_rows 2
 
 # power grid
 set rail_width 0.018
-set m5_strap {-width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7}
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 10.8 -offset 5.4}
 
 # placement
@@ -35,6 +35,22 @@ set slice_units {u_step u_point u_cordic}
 set slice_row_pitch {u_step 1 u_point 1 u_cordic 2}
 set slice_gap 0.648
 set step_padding 2
+
+# clock tree
+# SLVT buffers keep the tree within its 170 ps at the slow corner, where LVT ones took 190 ps
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set clock_root BUFx16f_ASAP7_75t_SL
+set clock_skew 30
+set cts_setup_margin 15
+set hold_margin 10
+
+# routing
+set route_adjustment 0.25
+set groute_setup_margin 5
+
+# fill
+# a gap takes the filler of its neighbours' threshold implant
+set fill_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 
 # scan
 # chain: input, output, clock
