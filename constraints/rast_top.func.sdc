@@ -67,20 +67,26 @@ set_output_delay {*}$core -max 444.5 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 set_output_delay {*}$ring -max 2000 [get_ports {scan_out[4] scan_out[5]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[4] scan_out[5]}]
-# test_mode and scan_en change, and the chains shift, only at the shift clock; where the flow
-# leaves them free, half a shift period bounds their trees and the wires to the ends of the chains
+# the chains shift only at the shift clock, which times them at speed; in this mode scan_en is low,
+# so scan_in reaches only scan inputs that the muxes leave unselected and scan_out is not read, and
+# half a shift period bounds the wires from and to the ends of the chains, which span the die
+set_max_delay 5000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 5000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# test_mode and scan_en change only at the shift clock; where the flow leaves them free, the same
+# bound holds their trees
 if {![info exists ::env(SIGNOFF_MODE)]} {
     set_input_delay {*}$core 0 [get_ports test_mode]
-    set_max_delay 5000 -ignore_clock_latency -from [get_ports {test_mode scan_en scan_in[*]}]
-    set_max_delay 5000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+    set_max_delay 5000 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
     set_false_path -hold -from [get_ports test_mode]
 }
 
 # asynchronous inputs
 # rst_n and ring_rst_n are asserted at any time and reach only the first stage of their reset
-# synchronizers; half a core period keeps that stage near the pin
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$ring 0 [get_ports ring_rst_n]
+# synchronizers; half a core period keeps that stage near the pin. Their delay counts from the
+# clock's source, since a register's arrival as reference would bring the tree's latency into a
+# bound that leaves it out
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay 444.5 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

@@ -49,9 +49,11 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 
 # asynchronous inputs
 # rst_n and ring_rst_n are asserted at any time and reach only the first stage of their reset
-# synchronizers; half a period keeps that stage near the pin
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$ring 0 [get_ports ring_rst_n]
+# synchronizers; half a period keeps that stage near the pin. Their delay counts from the clock's
+# source, since a register's arrival as reference would bring the tree's latency into a bound that
+# leaves it out
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

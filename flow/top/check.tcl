@@ -3,6 +3,7 @@ source flow/top/libraries.tcl
 source flow/top/queries.tcl
 set out $::env(TOP_DIR)
 read_db $out/6_place.odb
+read_sdc $::env(TOP_SDC)
 
 set block [ord::get_db_block]
 set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]

@@ -22,7 +22,10 @@ set unexplained {}
 set from_lanes 0
 set listing ""
 foreach line [split $setup_issues \n] {
-    if {[regexp {unconstrained endpoint} $line]} {
+    if {[regexp {^\[(WARNING|INFO) } $line]} {
+        # a numbered message of the tool stops the stage or passes by the stage's own allowances
+        continue
+    } elseif {[regexp {unconstrained endpoint} $line]} {
         set listing endpoints
     } elseif {[regexp {^\s+(\S+)$} $line -> name] && $listing eq "endpoints" && !$lane_view} {
         if {[regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {

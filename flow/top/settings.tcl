@@ -19,3 +19,38 @@ set scan_chains {
 }
 # width of the columns in which a chain runs up and down the band
 set scan_strip 10.8
+
+# clock trunks
+# a trunk segment of 200 um of M6 with a BUFx16f SLVT takes 54 ps at SS with the late derate, 27 ps
+# for 100 um; LVT takes 32 ps for 100 um and the plan's 100 um steps 36 ps
+set trunk_buffers {clk BUFx16f_ASAP7_75t_SL ring_clk BUFx12f_ASAP7_75t_SL}
+set trunk_step 200.0
+# the ring clock's buffers stand a few rows south of the core clock's, so the two trunks stay apart
+set trunk_offsets {clk 0.0 ring_clk -4.32}
+# the kit's width table has no double width on M6 and M7, so the trunks take its next width, 0.16 um
+set trunk_width 0.16
+
+# clock tree below the trunks
+set tree_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set tree_root BUFx16f_ASAP7_75t_L
+set tree_skew 30
+# taps of one clock are balanced to within half a delay buffer of the latest; a BUFx2 LVT ahead of a
+# tap adds about 24 ps at SS
+set tap_delay_cell BUFx2_ASAP7_75t_L
+set tap_step 24.0
+set tap_rounds 10
+# a memory's clock pins take 25 fF each
+set memory_clock_cell BUFx6f_ASAP7_75t_L
+
+# timing repair
+set setup_margin 15
+# the memories ask about 50 ps of hold at every corner, which the margin does not cover; repair
+# adds that from their own tables
+set hold_margin 10
+
+# routing
+set route_adjustment 0.2
+
+# fill
+# one filler of each threshold, since the fillers carry their implant layers
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,3 +1,5 @@
+include tools/top_route.mk
+
 TOP_DIR ?= build/rast_top
 TOP_SDC := constraints/rast_top.func.sdc
 TOP_RTL ?= $(RTL_DIR)/common/rast_pkg.sv \
@@ -11,12 +13,19 @@ export TOP_DIR TOP_SDC TOP_RTL LANE_LEF LANE_LIB
 
 # stage keys
 TOP_SYNTH_KEY := $(call hash,$(TOP_RTL) tools/synth_top.tcl $(TOP_SDC) $(wildcard $(LANE_LIB)),$(TOOL_VERSIONS))
-TOP_FLOORPLAN_KEY := $(call hash,tools/tools.mk tools/pnr_stage.tcl flow/common/libraries.tcl flow/top/libraries.tcl \
+TOP_FLOORPLAN_KEY := $(call hash,tools/tools.mk tools/top_route.mk tools/pnr_stage.tcl flow/common/libraries.tcl flow/top/libraries.tcl \
 	flow/top/settings.tcl flow/top/floorplan.tcl flow/top/macros.tcl flow/top/pins.tcl flow/top/power.tcl,$(TOP_SYNTH_KEY) $(ABSTRACT_KEY))
 TOP_SCAN_KEY := $(call hash,flow/common/scan_swap.tcl,$(TOP_FLOORPLAN_KEY))
 TOP_GLOBAL_KEY := $(call hash,flow/top/layers.tcl flow/top/queries.tcl flow/top/global_place.tcl,$(TOP_SCAN_KEY))
 TOP_STITCH_KEY := $(call hash,flow/common/scan_stitch.tcl,$(TOP_GLOBAL_KEY))
 TOP_PLACE_KEY := $(call hash,flow/top/place.tcl,$(TOP_STITCH_KEY))
+TOP_CLOCK_KEY := $(call hash,flow/top/settings.tcl flow/top/corners.tcl flow/top/report.tcl flow/top/clock.tcl \
+	$(wildcard $(LANE_DIR)/rast_lane_ss.lib $(LANE_DIR)/rast_lane_ff.lib),$(TOP_PLACE_KEY))
+TOP_REPAIR_KEY := $(call hash,flow/top/repair.tcl,$(TOP_CLOCK_KEY))
+TOP_GROUTE_KEY := $(call hash,flow/top/global_route.tcl,$(TOP_REPAIR_KEY))
+TOP_ROUTE_KEY := $(call hash,flow/top/route.tcl,$(TOP_GROUTE_KEY))
+TOP_FINAL_KEY := $(call hash,flow/top/final.tcl,$(TOP_ROUTE_KEY))
+TOP_GDS_KEY := $(call hash,flow/top/gds.py $(wildcard $(LANE_DIR)/final.gds),$(TOP_FINAL_KEY))
 
 # the scripts in flow/common serve both levels
 TOP_COMMON := DESIGN_SDC=$(TOP_SDC) DESIGN_SETTINGS=flow/top/settings.tcl DESIGN_LIBRARIES=flow/top/libraries.tcl \
@@ -58,7 +67,35 @@ $(TOP_DIR)/.place.$(TOP_PLACE_KEY): $(TOP_DIR)/.stitch.$(TOP_STITCH_KEY)
 
 $(TOP_DIR)/placed.def: $(TOP_DIR)/.place.$(TOP_PLACE_KEY)
 
-.PHONY: synth-top floorplan-top place-top picture-top check-top clean-top
+$(TOP_DIR)/.clock.$(TOP_CLOCK_KEY): $(TOP_DIR)/.place.$(TOP_PLACE_KEY)
+	$(call run_top_stage,clock,$(call top_pnr_stage,clock,flow/top/clock.tcl))
+
+$(TOP_DIR)/.repair.$(TOP_REPAIR_KEY): $(TOP_DIR)/.clock.$(TOP_CLOCK_KEY)
+	$(call run_top_stage,repair,$(call top_pnr_stage,repair,flow/top/repair.tcl))
+
+$(TOP_DIR)/.groute.$(TOP_GROUTE_KEY): $(TOP_DIR)/.repair.$(TOP_REPAIR_KEY)
+	$(call run_top_stage,groute,$(call top_pnr_stage,groute,flow/top/global_route.tcl))
+
+$(TOP_DIR)/.route.$(TOP_ROUTE_KEY): $(TOP_DIR)/.groute.$(TOP_GROUTE_KEY)
+	$(call run_top_stage,route,$(call top_pnr_stage,route,flow/top/route.tcl))
+
+$(TOP_DIR)/.final.$(TOP_FINAL_KEY): $(TOP_DIR)/.route.$(TOP_ROUTE_KEY)
+	$(call run_top_stage,final,$(call top_pnr_stage,final,flow/top/final.tcl))
+
+# the stream takes the cells' layout from the kit, the lanes' from their own stream and the rest
+# from the final DEF; the memories are abstracts without a layout
+TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(abspath $(LANE_LEF))
+TOP_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+top_stream = klayout -zz -r flow/top/gds.py -rd design=rast_top -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	-rd def_file=$(TOP_DIR)/final.def -rd lefs='$(TOP_LEFS)' -rd cell_gds='$(TOP_CELL_GDS)' \
+	-rd block_gds='rast_lane=$(LANE_DIR)/final.gds' -rd empty='fakeram_256x128 fakeregfile_128x64' -rd out_file=$(TOP_DIR)/final.gds
+
+$(TOP_DIR)/.gds.$(TOP_GDS_KEY): $(TOP_DIR)/.final.$(TOP_FINAL_KEY)
+	$(if $(wildcard $(LANE_DIR)/final.gds),,$(error the lane has no final.gds to merge))
+	$(call run_top_stage,gds,$(top_stream))
+
+.PHONY: synth-top floorplan-top place-top picture-top check-top clock-top repair-top groute-top route-top final-top gds-top clean-top
 
 synth-top: $(TOP_DIR)/.synth.$(TOP_SYNTH_KEY)
 
@@ -73,6 +110,24 @@ picture-top: $(TOP_DIR)/.place.$(TOP_PLACE_KEY)
 		openroad -no_init -threads $(TOOL_THREADS) -exit flow/top/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1 \
 		|| { tail -n 30 $(TOP_DIR)/logs/picture.log; exit 1; }
 	@ls $(TOP_DIR)/pictures/*.png
+
+clock-top: $(TOP_DIR)/.clock.$(TOP_CLOCK_KEY)
+	@cat $(TOP_DIR)/reports/clock_timing.txt
+
+repair-top: $(TOP_DIR)/.repair.$(TOP_REPAIR_KEY)
+	@cat $(TOP_DIR)/reports/repair_timing.txt
+
+groute-top: $(TOP_DIR)/.groute.$(TOP_GROUTE_KEY)
+	@cat $(TOP_DIR)/reports/groute_timing.txt
+
+route-top: $(TOP_DIR)/.route.$(TOP_ROUTE_KEY)
+	@cat $(TOP_DIR)/reports/route_timing.txt
+
+final-top: $(TOP_DIR)/.final.$(TOP_FINAL_KEY)
+	@cat $(TOP_DIR)/reports/final_timing.txt
+
+gds-top: $(TOP_DIR)/.gds.$(TOP_GDS_KEY)
+	@ls -l $(TOP_DIR)/final.gds
 
 check-top: $(TOP_DIR)/.place.$(TOP_PLACE_KEY)
 	$(call top_pnr_stage,place,flow/top/check.tcl) > $(TOP_DIR)/logs/check.log 2>&1 \
