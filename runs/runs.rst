@@ -55,3 +55,21 @@ clocks until a tree is built. Area is the placed standard-cell area.
      - n/a
      - n/a
      - 0 of 10 runs, then 10 of 10
+   * - `lane-signoff <2026-12-25-lane-signoff.rst>`_
+     - lane
+     - GDS, sign-off
+     - +38.0
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 4,982 um2, 28,971 cells synthesized
+   * - `top-route <2026-12-25-top-route.rst>`_
+     - top
+     - detailed route, GDS
+     - +28.7
+     - 0
+     - +11.9
+     - 11 gcells at global route
+     - 0
+     - 50,234 placed logic cells

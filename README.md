@@ -20,9 +20,10 @@ in [doc/interface.rst](doc/interface.rst), the review of the plan is
 
 ## Status
 
-The design is not signed off. Both levels are placed at full size at the real
-clock; the lane is routed in the working flow, and the top's clock trunk and
-routing are not built yet. No whole `signoff run` has been made at either level.
+The design is not signed off. The lane gives SIGNOFF PASS on its routed layout
+(run lane-signoff). The top is routed to GDS with its designed clock trunk, but
+no whole `signoff run` has been made at the top, and the project's flat
+insertion, skew and timing scripts have not yet run on sign-off's parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -33,17 +34,20 @@ routing are not built yet. No whole `signoff run` has been made at either level.
 | Slice-column registers | at least 60% of lane flops, within 1 um of site | 67.6%, 0.000 um (lane's own layout) | lane-placement |
 | Placed WNS at SS, lane | within 44 ps of 0 | +33.9 ps, TNS 0, hold +8.7 ps | lane-placement |
 | Placed WNS at SS, top | within 44 ps of 0 | +59.5 ps, lanes untimed | top-placement |
+| Lane sign-off | SIGNOFF PASS | PASS: setup +38.0 ps SS, hold +8.5 ps FF, IR 0.41% | lane-signoff |
+| Routed top, flow figures | no negative slack | setup +28.7 ps SS, hold +11.9 ps FF, 0 router violations | top-route |
 | SLVT share | at most 32% per level | lane 18.5%, top 9.2% of placed cells | lane-placement, top-placement |
 | Capsule rate | at least 95% of peak | 100.04% | top-bench-first |
 | Quadratic rate | at least 95% of peak | 100.10% | top-bench-first |
 | Bit-exact against the model | every run | 10 of 10 top runs, 8 of 8 lane runs | top-bench-first |
-| Insertion delay | at most 595 ps | not measured (estimate 600 to 620 ps) | open |
-| Skew | 100 ps block, 80 ps lane | not measured | open |
-| Static IR drop | 2.5% top, 0.5% lane | not measured | open |
-| Sign-off at both levels | SIGNOFF PASS | not run in full | open |
+| Insertion delay | at most 595 ps | flow estimate 440 to 490 ps at SS; flat script not yet on sign-off parasitics | top-route |
+| Skew | 100 ps block, 80 ps lane | lane 12 ps at its port registers (lane-signoff); block-wide not measured | open |
+| Static IR drop | 2.5% top, 0.5% lane | lane 0.41%; top not measured | lane-signoff |
+| Sign-off at both levels | SIGNOFF PASS | lane PASS; top not run in full | open |
 
-The figures come from the RTL and flow of commit 22b1df1 (RTL and benches) and
-the flow scripts committed with it.
+The bench and synthesis figures come from the RTL of commit 9af09b1, which the
+later commits leave unchanged; the layout figures come from the flow of commit
+2e002a6.
 
 ### Closed
 
@@ -55,29 +59,34 @@ the flow scripts committed with it.
 - Flow through placement at both levels on the designed floorplan, with scan
   swapped after the floorplan and stitched by location, and the lane's slice
   columns.
+- The lane from placement to GDS and its views (LEF, SS, TT and FF Liberty,
+  netlist), signed off with SIGNOFF PASS.
+- The top's designed clock trunk, routing and GDS merge (flow figures only).
 - The placed lane netlist is proved equal to the RTL.
 - `signoff run --early` passes at both levels on the placed databases.
 
 ### Open
 
-- Clock trees, routing, GDS and hand-off views at both levels, and the whole
-  sign-off run. The lane is 16 um wider than planned, so the top's clock trunk
-  must run faster than the plan's 36 ps per 100 um to meet the 595 ps insertion
-  limit.
-- The project's own scripts for flat timing, insertion and skew, scan shift
-  through every chain and the four-state reset simulation.
-- Mutant survivors that still need a better test (lane: the profile clock
-  gate's SE and CLK pins, bit 23 of the Newton step's range check, two terms of
-  the lane ring node's reset and test-mode logic; top: one reciprocal slope bit,
-  one CORDIC bit in lane 6, one profile slope bit of segment 14, the clear-color
-  busy term of the top ring node, the lane ring node's test-mode term).
+- The whole sign-off run at the top, `make signoff` from a clean checkout, and
+  the top's hand-off views.
+- The project's own scripts (flat timing, insertion and skew, scan shift through
+  every chain, four-state reset simulation, SLVT share, utilization, slice
+  columns in every lane instance) are written and run on the placed data; they
+  have not yet run on the final layouts with sign-off's parasitics, and the
+  insertion script's run on placed data read over 595 ps with estimated
+  parasitics.
+- Mutant survivors with no test at the ports: the profile clock gate's clock
+  pin inverted (visible only in netlist timing) and the `!test_mode` term of the
+  lane ring node's reset (its effect is over before the minimum ring reset
+  ends, and test_mode holds the lane's ring reset inactive). They stay listed as
+  known misses.
+- RTL freeze, with coverage in CI, is not declared yet.
 - Known weaknesses found by reading the RTL against the specification: a hold
   release whose data word enters the ring more than 32 ring cycles after its
   header stays in flight until the next ring reset, and a ring word offered at
   the 4th or 5th ring_clk edge after ring_rst_n rises is counted by the top's
   entry node but dropped by the lanes. The interface forbids both, and no bench
   run covers them yet.
-- Coverage joins CI at RTL freeze.
 
 ## Use
 
@@ -91,7 +100,7 @@ and slice-column checks, the equivalence proof of the placed lane netlist, the
 top flow through placement with its floorplan check, and `signoff run --early`
 on each placed level. It ends with a line `N passed, N failed`.
 
-Other targets: `make check-lane`, `make place-top check-top`, `make
+Other targets: `make check-lane`, `make views-lane`, `make gds-lane`, `make place-top check-top`, `make signoff-own`, `make
 picture-lane`, `make picture-top`, `make equiv-lane`.
 
 ## Tools
