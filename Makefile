@@ -281,7 +281,7 @@ own-checks-bad:
 		--top-layouts $(OWN_BAD)/top_truncated.def --lane-signoff $(OWN_BAD)/none --top-signoff $(OWN_BAD)/none --lane-lef $(LANE_LEF) \
 		--threads $(TOOL_THREADS) --prepare)
 	@# latencies of 300 ps everywhere pass; one sink at 700 ps must fail
-	rm -rf $(OWN_BAD)/flat && cp -r $(OWN_DIR)/flat $(OWN_BAD)/flat && rm -rf $(OWN_BAD)/flat/layout
+	mkdir -p $(OWN_BAD)/flat && cp -r $(OWN_DIR)/flat/func $(OWN_DIR)/flat/shift $(OWN_BAD)/flat
 	for sinks in $(OWN_BAD)/flat/*/*/sinks.tsv; do \
 		awk -F'\t' -v OFS='\t' 'NR > 1 { $$5 = "300.000" } { print }' $$sinks > $$sinks.new && mv $$sinks.new $$sinks; done
 	$(PYTHON) scripts/insertion_skew.py $(OWN_BAD)/flat > $(OWN_BAD)/insertion_even.log
@@ -300,8 +300,9 @@ own-checks-bad:
 	rm $(OWN_BAD)/flat/shift/ff/annotation.tsv
 	$(call own_bad,flat_timing_missing,$(PYTHON) scripts/flat_timing.py $(OWN_BAD)/flat)
 	awk 'NR != 100' $(LANE_DIR)/reports/scan_chains.tsv > $(OWN_BAD)/lane_chains_short.tsv
-	$(call own_bad,scan_report,$(PYTHON) scripts/scan_chains.py $$($(PYTHON) -c 'import json; print(json.load(open("$(OWN_DIR)/flat/levels.json"))["lane"]["netlist"])') \
-		--module rast_lane --report $(OWN_BAD)/lane_chains_short.tsv --plusargs $(OWN_BAD)/lane.args)
+	@# the second file of the lane's scan run is its netlist
+	$(call own_bad,scan_report,$(PYTHON) scripts/scan_chains.py $$(sed -n 2p $(OWN_DIR)/scan/lane.f) --module rast_lane \
+		--report $(OWN_BAD)/lane_chains_short.tsv --plusargs $(OWN_BAD)/lane.args)
 	@# the lane's bench, told that chain 0 is one register longer than it is
 	awk -F= '$$1 == "+length0" { print $$1 "=" $$2 + 1; next } { print }' $(OWN_DIR)/scan/lane.args > $(OWN_BAD)/lane_long.args
 	$(call own_bad,scan_length,$(subst {plusargs},$$(cat $(OWN_BAD)/lane_long.args) +four_state,$(subst {top},rast_lane_scan_tb,$(subst {files},$(OWN_DIR)/scan/lane.f,$(scan_sim)))))

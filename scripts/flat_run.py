@@ -69,7 +69,8 @@ def signoff_parasitics(folder, copy):
         copied[source] = target
     if os.path.getmtime(report) < max(os.path.getmtime(path) for path in copied):
         raise CheckError(f"{folder} changed while its files were copied")
-    return copied[netlist], {corner: copied[path] for corner, path in found.items()}, min(os.path.getmtime(path) for path in found.values())
+    extracted = min(os.path.getmtime(path) for path in found.values())
+    return copied[netlist], {corner: copied[path] for corner, path in found.items()}, extracted
 
 
 def routed(path):
@@ -93,8 +94,8 @@ def level_inputs(level, signoff, layouts, macros, out, threads, platform):
         found = None
     if found:
         netlist, parasitics, _ = found
-        return {"source": f"sign-off's netlist and extracted parasitics of {signoff}, copied to {os.path.dirname(netlist)}", "netlist": netlist,
-                "parasitics": parasitics, "provisional": False}
+        return {"source": f"sign-off's netlist and extracted parasitics of {signoff}, copied to {os.path.dirname(netlist)}",
+                "netlist": netlist, "parasitics": parasitics, "provisional": False}
     if layout is None:
         raise CheckError(f"{level}: none of {', '.join(layouts)} exists")
     netlist = os.path.join(out, f"{level}.v")
@@ -103,7 +104,8 @@ def level_inputs(level, signoff, layouts, macros, out, threads, platform):
     wired = routed(layout)
     key = signature([layout, "flow/checks/parasitics.tcl"] + [path for path in macros if path.endswith(".lef")])
     if not (os.path.exists(stamp) and open(stamp).read() == key and os.path.exists(netlist) and os.path.exists(spef)):
-        environment = dict(os.environ, PLATFORM_DIR=platform, CHECK_DEF=layout, CHECK_ROUTED="1" if wired else "0", CHECK_NETLIST=netlist, CHECK_SPEF=spef,
+        environment = dict(os.environ, PLATFORM_DIR=platform, CHECK_DEF=layout, CHECK_ROUTED="1" if wired else "0",
+                           CHECK_NETLIST=netlist, CHECK_SPEF=spef,
                            CHECK_MACRO_LEFS=" ".join(path for path in macros if path.endswith(".lef")),
                            CHECK_MACRO_LIBS=" ".join(path for path in macros if path.endswith(".lib")))
         seconds = run(["openroad", "-threads", str(threads), "-no_init", "-no_splash", "-exit", "flow/checks/parasitics.tcl"],
@@ -164,7 +166,8 @@ def main():
         for corner in args.corners:
             tag = CORNERS[corner]
             files = [top["parasitics"][corner], lane["parasitics"][corner]]
-            key = signature(sorted(set([lane["netlist"], top["netlist"], "flow/checks/flat.tcl", f"constraints/rast_top.{mode}.sdc"] + files)))
+            used = [lane["netlist"], top["netlist"], "flow/checks/flat.tcl", f"constraints/rast_top.{mode}.sdc"] + files
+            key = signature(sorted(set(used)))
             folder = os.path.join(args.out, mode, corner)
             stamp = os.path.join(folder, "inputs.json")
             if os.path.exists(stamp) and json.load(open(stamp)).get("key") == key:
@@ -199,8 +202,9 @@ def main():
             text = open(path).read()
             # the timer can end a script early and still exit 0
             if process.returncode != 0 or "flat: done" not in text:
+                # timeout passes the signal on to its timer
                 for other in running:
-                    other[0].kill()
+                    other[0].terminate()
                 reason = "timed out" if process.returncode == 124 else f"stopped with exit {process.returncode}"
                 raise CheckError(f"the timer {reason} on {mode} {corner}, log in {path}: {' | '.join(text.splitlines()[-3:])}")
             seconds = time.time() - start

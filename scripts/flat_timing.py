@@ -26,7 +26,8 @@ def worst_paths(path, count):
         paths.append((float(slack.group(1)), start, end.group(1)))
     if not paths and "No paths found" not in text:
         raise CheckError(f"{path} holds no path and does not say that none was found")
-    return paths[:count]
+    # the report lists each path group in turn
+    return sorted(paths)[:count]
 
 
 def main():

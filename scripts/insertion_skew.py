@@ -67,6 +67,8 @@ def main():
     for mode in args.modes:
         inputs, latencies, unclocked = read_mode(args.folder, mode)
         if mode == args.modes[0]:
+            for level in ("lane", "top"):
+                print(f"inputs, {level}: {inputs[level]['source']}")
             if unclocked:
                 problems.append(f"{mode}: {len(unclocked)} sinks carry no clock, such as {sorted(unclocked)[0]}")
             reference = unclocked
@@ -75,9 +77,6 @@ def main():
             # the tree behind them are the same in both modes
             print(f"{mode}: {len(unclocked - reference)} sinks behind clock gates carry no clock in the timer "
                   f"with the test enable held at 1; they are timed in {args.modes[0]}, through the same tree")
-        if mode == args.modes[0]:
-            for level in ("lane", "top"):
-                print(f"inputs, {level}: {inputs[level]['source']}")
         provisional |= inputs["lane"]["provisional"] or inputs["top"]["provisional"]
         summary = {}
         for corner in CORNERS:

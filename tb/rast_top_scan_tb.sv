@@ -11,7 +11,7 @@ module rast_top_scan_tb;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic [CHAINS-1:0] scan_in = '0;
+  logic [CHAINS-1:0] scan_in = 'x;
   logic [CHAINS-1:0] scan_out;
 
   rast_top dut (
@@ -69,9 +69,22 @@ module rast_top_scan_tb;
     end
   end
 
+  // shift
+  // scan_in changes at the falling edge ahead of each rising edge; scan_out is read at the falling
+  // edge after rising edge n, where the first bit arrives at n = length
+  bit [31:0] lfsr [CHAINS];
+  bit sent [CHAINS][MOST_CLOCKS];
+  logic got [CHAINS][MOST_CLOCKS];
+  int matched [CHAINS];
+  int wrong [CHAINS];
+  int first_wrong [CHAINS];
+  int early [CHAINS];
+  // in four states every register starts unknown, so scan_out stays unknown until the pattern arrives
+  bit four_state = 0;
+
   // where the pattern does arrive, for the report of a failing chain
   function automatic string arrival(int c);
-    for (int delay = 0; delay + PATTERN <= longest + PATTERN; delay++) begin
+    for (int delay = 0; delay <= longest; delay++) begin
       for (int flip = 0; flip < 2; flip++) begin
         int same = 0;
         for (int i = 0; i < PATTERN; i++) begin
@@ -86,19 +99,6 @@ module rast_top_scan_tb;
     end
     return "the pattern arrives at no delay";
   endfunction
-
-  // shift
-  // scan_in changes at the falling edge ahead of each rising edge; scan_out is read at the falling
-  // edge after rising edge n, where the first bit arrives at n = length
-  bit [31:0] lfsr [CHAINS];
-  bit sent [CHAINS][MOST_CLOCKS];
-  logic got [CHAINS][MOST_CLOCKS];
-  int matched [CHAINS];
-  int wrong [CHAINS];
-  int first_wrong [CHAINS];
-  int early [CHAINS];
-  // in four states every register starts unknown, so scan_out stays unknown until the pattern arrives
-  bit four_state = 0;
 
   initial begin
     #1;

@@ -235,7 +235,8 @@ report_cts -out_file $out/reports/clock_tree.txt
 # tap balance
 # the trees below the taps differ in depth with their register counts, and a clock gate adds its
 # own delay, so a tap whose registers see the clock earlier than those of the latest tap of its
-# clock takes delay buffers ahead of it, one a round
+# clock takes delay buffers ahead of it, one a round. Below a tap stand only buffers, clock gates
+# and registers.
 proc registers_below {net} {
     set found {}
     set nets [list $net]
@@ -245,7 +246,7 @@ proc registers_below {net} {
             set cell [get_cells -of_objects $pin]
             if {[get_property $pin is_register_clock] && ![string match ICG* [get_property $cell ref_name]]} {
                 lappend found $pin
-            } elseif {![get_property $cell is_macro]} {
+            } else {
                 lappend nets {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
             }
         }
@@ -322,11 +323,11 @@ foreach inst [$block getInsts] {
 }
 set joined [open $out/reports/memory_clocks.txt w]
 dict for {clock pins} $memory_pins {
-    set memories {}
+    set pins_by_memory {}
     foreach iterm $pins {
-        dict lappend memories [[$iterm getInst] getName] $iterm
+        dict lappend pins_by_memory [[$iterm getInst] getName] $iterm
     }
-    dict for {name iterms} $memories {
+    dict for {name iterms} $pins_by_memory {
         set box [[lindex $iterms 0] getBBox]
         set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
         set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]

@@ -12,7 +12,7 @@ set_propagated_clock [all_clocks]
 
 # routes; the router stops on overflow
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-global_route -congestion_report_file $out/reports/groute_congestion.rpt
+global_route -verbose -congestion_report_file $out/reports/groute_congestion.rpt
 
 # repair on the routed wires
 global_route -start_incremental

@@ -44,9 +44,9 @@ set memory_clock_cell BUFx6f_ASAP7_75t_L
 
 # timing repair
 set setup_margin 15
-# the memories ask about 50 ps of hold at every corner, which the margin does not cover; repair
-# adds that from their own tables
-set hold_margin 10
+# the flow's estimates read hold about 7 ps better than sign-off's extraction at the fast corner;
+# the memories' own 50 ps of hold comes from their tables on top
+set hold_margin 15
 
 # routing
 set route_adjustment 0.2

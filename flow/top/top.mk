@@ -95,7 +95,7 @@ $(TOP_DIR)/.gds.$(TOP_GDS_KEY): $(TOP_DIR)/.final.$(TOP_FINAL_KEY)
 	$(if $(wildcard $(LANE_DIR)/final.gds),,$(error the lane has no final.gds to merge))
 	$(call run_top_stage,gds,$(top_stream))
 
-.PHONY: synth-top floorplan-top place-top picture-top check-top clock-top repair-top groute-top route-top final-top gds-top clean-top
+.PHONY: synth-top floorplan-top place-top picture-top picture-final-top check-top clock-top repair-top groute-top route-top final-top gds-top clean-top
 
 synth-top: $(TOP_DIR)/.synth.$(TOP_SYNTH_KEY)
 
@@ -136,3 +136,10 @@ check-top: $(TOP_DIR)/.place.$(TOP_PLACE_KEY)
 
 clean-top:
 	rm -rf $(TOP_DIR)
+
+picture-final-top: $(TOP_DIR)/.final.$(TOP_FINAL_KEY)
+	@mkdir -p $(TOP_DIR)/pictures
+	PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_DIR=$(TOP_DIR)/pictures QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -threads $(TOOL_THREADS) -exit flow/top/picture_final.tcl > $(TOP_DIR)/logs/picture_final.log 2>&1 \
+		|| { tail -n 30 $(TOP_DIR)/logs/picture_final.log; exit 1; }
+	@ls $(TOP_DIR)/pictures/routed.png $(TOP_DIR)/pictures/clock.png
