@@ -40,14 +40,14 @@ insertion, skew and timing scripts have not yet run on sign-off's parasitics.
 | Capsule rate | at least 95% of peak | 100.04% | top-bench-first |
 | Quadratic rate | at least 95% of peak | 100.10% | top-bench-first |
 | Bit-exact against the model | every run | 10 of 10 top runs, 8 of 8 lane runs | top-bench-first |
-| Insertion delay | at most 595 ps | flow estimate 440 to 490 ps at SS; flat script not yet on sign-off parasitics | top-route |
-| Skew | 100 ps block, 80 ps lane | lane 12 ps at its port registers (lane-signoff); block-wide not measured | open |
+| Insertion delay | at most 595 ps | 550.9 ps at SS, 443.8 TT, 388.8 FF (clk); ring_clk 424.7 at SS | insertion-skew on the routed top, own parasitics |
+| Skew | 100 ps block, 80 ps lane | 65.5 ps block-wide, 15.2 ps within a lane, at SS | insertion-skew on the routed top, own parasitics |
 | Static IR drop | 2.5% top, 0.5% lane | lane 0.41%; top not measured | lane-signoff |
 | Sign-off at both levels | SIGNOFF PASS | lane PASS; top not run in full | open |
 
 The bench and synthesis figures come from the RTL of commit 9af09b1, which the
 later commits leave unchanged; the layout figures come from the flow of commit
-2e002a6.
+355a794.
 
 ### Closed
 
@@ -72,9 +72,9 @@ later commits leave unchanged; the layout figures come from the flow of commit
 - The project's own scripts (flat timing, insertion and skew, scan shift through
   every chain, four-state reset simulation, SLVT share, utilization, slice
   columns in every lane instance) are written and run on the placed data; they
-  have not yet run on the final layouts with sign-off's parasitics, and the
-  insertion script's run on placed data read over 595 ps with estimated
-  parasitics.
+  have not yet run on sign-off's own parasitics of the final layouts. The
+  insertion and skew script passes on the routed top with its own extraction
+  (`make insertion-skew`).
 - Mutant survivors with no test at the ports: the profile clock gate's clock
   pin inverted (visible only in netlist timing) and the `!test_mode` term of the
   lane ring node's reset (its effect is over before the minimum ring reset
