@@ -38,8 +38,11 @@ were rebalanced round by round against the measured arrivals.
      - not run
      - 0
 
-The lane clock pins are reached at 294 to 307 ps at SS. With the lane's own tree
-(mean 142 ps at SS in the lane's sign-off), a lane flop sees about 440 to 470 ps
-against the 595 ps limit, and the memories up to 487 ps. These are the flow's
-figures; the flat insertion and skew script on sign-off's parasitics and the
-whole top sign-off run have not been made yet.
+The flow's own extraction reads the trunk 60 to 70 ps faster than sign-off's.
+On sign-off's extraction (late edge, SS) clk reaches the lane pins at 356 to
+379 ps (spread 22 ps), the band registers at 485 to 522 ps, the lane flops at
+482 to 543 ps and the memory clock pins at 521 to 555 ps, with 73 ps of skew
+block-wide; ring_clk reaches its latest sink at 420 ps. A partial sign-off run
+(``--only slack,electrical,clocks,sdc,constrained,exceptions``) passes, with hold
+at FF down to +2.3 ps on the seg_data port path. The whole top sign-off run
+(routing, DRC, LVS, IR, power, equivalence) has not been made.
