@@ -265,8 +265,11 @@ own-checks-bad:
 	$(call own_bad,slvt_share_slvt,$(PYTHON) scripts/slvt_share.py rast_lane=$(OWN_BAD)/lane_slvt.def)
 	head -n 2000 $(own_top_layout) > $(OWN_BAD)/top_truncated.def
 	$(call own_bad,slvt_share_truncated,$(PYTHON) scripts/slvt_share.py rast_top=$(OWN_BAD)/top_truncated.def)
+	awk '$$1 == "ROW" { $$8 = int($$8 / 2) } { print }' $(own_lane_layout) > $(OWN_BAD)/lane_short_rows.def
+	$(call own_bad,utilization_short_rows,$(PYTHON) scripts/utilization.py $(LANE_DIR)/1_synth.v $(OWN_BAD)/lane_short_rows.def \
+		--floorplan $(LANE_DIR)/reports/floorplan.txt)
 	awk '/^ROW / && n++ % 2 { next } { print }' $(own_lane_layout) > $(OWN_BAD)/lane_half_rows.def
-	$(call own_bad,utilization_rows,$(PYTHON) scripts/utilization.py $(LANE_DIR)/1_synth.v $(OWN_BAD)/lane_half_rows.def \
+	$(call own_bad,utilization_half_rows,$(PYTHON) scripts/utilization.py $(LANE_DIR)/1_synth.v $(OWN_BAD)/lane_half_rows.def \
 		--floorplan $(LANE_DIR)/reports/floorplan.txt)
 	NAME=$$(awk -F'\t' 'NR == 2 { print $$1 }' $(LANE_DIR)/reports/slice_sites.tsv) \
 		awk '$$1 == "-" && $$2 == ENVIRON["NAME"] && !done { $$7 += 2000; done = 1 } { print }' $(own_lane_layout) \
@@ -277,8 +280,10 @@ own-checks-bad:
 		> $(OWN_BAD)/top_turned.def
 	$(call own_bad,slice_turned,$(PYTHON) scripts/slice_instances.py $(LANE_DIR)/reports/slice_sites.tsv $(own_lane_layout) \
 		$(LANE_LEF) $(OWN_BAD)/top_turned.def --floorplan $(TOP_DIR)/reports/floorplan.txt)
+	@# a top layout cut off after its first nets, which the layout tool cannot read
+	awk '{ print } /^NETS / { nets = NR } nets && NR > nets + 100 { exit }' $(own_top_layout) > $(OWN_BAD)/top_cut_in_nets.def
 	$(call own_bad,flat_crash,$(PYTHON) scripts/flat_run.py --out $(OWN_BAD)/flat_crash --lane-layouts $(own_lane_layout) \
-		--top-layouts $(OWN_BAD)/top_truncated.def --lane-signoff $(OWN_BAD)/none --top-signoff $(OWN_BAD)/none --lane-lef $(LANE_LEF) \
+		--top-layouts $(OWN_BAD)/top_cut_in_nets.def --lane-signoff $(OWN_BAD)/none --top-signoff $(OWN_BAD)/none --lane-lef $(LANE_LEF) \
 		--threads $(TOOL_THREADS) --prepare)
 	@# latencies of 300 ps everywhere pass; one sink at 700 ps must fail
 	mkdir -p $(OWN_BAD)/flat && cp -r $(OWN_DIR)/flat/func $(OWN_DIR)/flat/shift $(OWN_BAD)/flat
@@ -306,10 +311,11 @@ own-checks-bad:
 	@# the lane's bench, told that chain 0 is one register longer than it is
 	awk -F= '$$1 == "+length0" { print $$1 "=" $$2 + 1; next } { print }' $(OWN_DIR)/scan/lane.args > $(OWN_BAD)/lane_long.args
 	$(call own_bad,scan_length,$(subst {plusargs},$$(cat $(OWN_BAD)/lane_long.args) +four_state,$(subst {top},rast_lane_scan_tb,$(subst {files},$(OWN_DIR)/scan/lane.f,$(scan_sim)))))
-	@# the lane's RTL with the reset of its request valid taken out
-	mkdir -p $(OWN_BAD)/rtl && sed "s/request_valid <= 1'b0;/request_valid <= request_valid;/" rtl/lane/rast_lane.sv > $(OWN_BAD)/rtl/rast_lane.sv
+	@# the lane's RTL with the reset of its cov_valid register taken out
+	mkdir -p $(OWN_BAD)/rtl && sed "s/cov_valid <= 1'b0;/cov_valid <= cov_valid;/" rtl/lane/rast_lane.sv > $(OWN_BAD)/rtl/rast_lane.sv
 	@mkdir -p $(OWN_DIR)/four_state
 	$(call own_bad,four_state_reset,$(MAKE) --no-print-directory own-four-state-bad)
+	rm -f $(OWN_BAD)/*.def
 
 .PHONY: own-four-state-bad
 own-four-state-bad:

@@ -94,7 +94,8 @@ def level_inputs(level, signoff, layouts, macros, out, threads, platform):
         found = None
     if found:
         netlist, parasitics, _ = found
-        return {"source": f"sign-off's netlist and extracted parasitics of {signoff}, copied to {os.path.dirname(netlist)}",
+        written = time.strftime("%Y-%m-%d %H:%M", time.localtime(found[2]))
+        return {"source": f"sign-off's netlist and extracted parasitics of {signoff} of {written}, copied to {os.path.dirname(netlist)}",
                 "netlist": netlist, "parasitics": parasitics, "provisional": False}
     if layout is None:
         raise CheckError(f"{level}: none of {', '.join(layouts)} exists")
@@ -118,7 +119,8 @@ def level_inputs(level, signoff, layouts, macros, out, threads, platform):
         print(f"{level}: netlist and parasitics written from {layout} in {seconds:.0f} s")
     how = ("extracted by OpenROAD with the kit's rules" if wired
            else "estimated from placement (one wire RC)")
-    return {"source": f"the {'routed' if wired else 'placed'} layout {layout}, parasitics {how}, one set for every corner",
+    written = time.strftime("%Y-%m-%d %H:%M", time.localtime(os.path.getmtime(layout)))
+    return {"source": f"the {'routed' if wired else 'placed'} layout {layout} of {written}, parasitics {how}, one set for every corner",
             "netlist": netlist, "parasitics": {corner: spef for corner in CORNERS}, "provisional": True}
 
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import re
 
 from check_floorplan import UTILIZATION_PCT, UTILIZATION_TOLERANCE_PCT, check_placed_utilization
 from lane_cells import PHYSICAL, netlist_cells
@@ -11,11 +12,26 @@ from own_check import declared_count, guard
 AGREEMENT_PCT = 0.05
 
 
-def core_area(design):
+def site_size(platform):
+    path = os.path.join(platform, "lef", "asap7sc7p5t_28_R_1x_220121a.lef")
+    with open(path) as handle:
+        match = re.search(r"^SITE asap7sc7p5t\b.*?^\s*SIZE (\S+) BY (\S+) ;", handle.read(), re.M | re.S)
+    if not match:
+        raise CheckError(f"{path} gives no size of the site asap7sc7p5t")
+    return float(match.group(1)), float(match.group(2))
+
+
+def core_area(design, site):
+    """Area of the core rows, which must be one site tall and abut, as the floorplan check assumes."""
     rows = sorted(design["rows"], key=lambda row: row["y"])
     if len(rows) < 2:
         raise CheckError("the DEF has fewer than two rows")
-    height = rows[1]["y"] - rows[0]["y"]
+    width, height = site
+    for lower, upper in zip(rows, rows[1:]):
+        if abs(upper["y"] - lower["y"] - height) > 1e-6:
+            raise CheckError(f"the rows at {lower['y']:.3f} and {upper['y']:.3f} um do not abut at the site height {height} um")
+    if any(abs(row["step"] - width) > 1e-6 for row in rows):
+        raise CheckError(f"a row steps other than the site width {width} um")
     return sum(row["sites"] * row["step"] for row in rows) * height
 
 
@@ -39,7 +55,7 @@ def main():
     design = read_def(args.layout)
     if len(design["components"]) != declared_count(args.layout, "COMPONENTS"):
         raise CheckError(f"{args.layout} holds fewer components than it declares")
-    core = core_area(design)
+    core = core_area(design, site_size(args.platform))
     print(f"inputs: {args.synth}, {args.layout}, {args.floorplan}")
     print(f"core rows {len(design['rows'])}, area {core:.1f} um2")
 
