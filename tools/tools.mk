@@ -23,6 +23,8 @@ PNR_CHECKS_view_ss := clocked timed
 PNR_CHECKS_view_tt := clocked timed
 PNR_CHECKS_view_ff := clocked timed
 PNR_CHECKS_abstract := placement power_grid
+PNR_CHECKS_sdc_func := clocked timed
+PNR_CHECKS_sdc_shift := clocked timed
 
 # stages after the tree time the slow and fast corners together. The kit's fast RVT SIMPLE library is a
 # newer release, with an unconditional XOR and XNOR arc beside the conditional ones, which such a session

@@ -11,6 +11,12 @@ TOP_PNR_CHECKS_repair := placement power_grid clocked timed
 TOP_PNR_CHECKS_groute := placement power_grid clocked timed
 TOP_PNR_CHECKS_route := placement routed route_violations clocked timed
 TOP_PNR_CHECKS_final := placement power_grid routed route_violations antennas clocked timed
+TOP_PNR_CHECKS_view_ss := clocked timed
+TOP_PNR_CHECKS_view_tt := clocked timed
+TOP_PNR_CHECKS_view_ff := clocked timed
+TOP_PNR_CHECKS_abstract := placement power_grid
+TOP_PNR_CHECKS_sdc_func := clocked timed
+TOP_PNR_CHECKS_sdc_shift := clocked timed
 
 # messages that the top's stages let pass
 # The lane position straps (lane_x, lane_y) are tied at the top, and the lane's timing view times
@@ -33,6 +39,12 @@ TOP_PNR_ALLOW_repair := $(TOP_PNR_CORNERS)
 TOP_PNR_ALLOW_groute := $(TOP_PNR_CORNERS)
 TOP_PNR_ALLOW_route := $(TOP_PNR_CORNERS),DRT-9890,ANT-9700
 TOP_PNR_ALLOW_final := $(TOP_PNR_CORNERS),DRT-9890,ANT-9700
+# a timing view keeps no exception with -through or -to (LPN-0006); the top's such exceptions end at
+# its own synchronizers, at the reset synchronizers' first stages or at the scan ports, so the view
+# is only tighter there
+TOP_PNR_ALLOW_view_ss := LPN-0006
+TOP_PNR_ALLOW_view_tt := LPN-0006
+TOP_PNR_ALLOW_view_ff := LPN-0006
 
 # until the lane publishes its timing view, its instances are in no library (ORD-2011), the
 # endpoints that its pins drive have no arrival (STA-9764, which the top's floorplan lists), and
