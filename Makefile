@@ -37,6 +37,7 @@ GDS_KEY := $(call hash,flow/lane/gds.py,$(FINAL_KEY))
 VIEW_KEY := $(call hash,flow/lane/view.tcl,$(FINAL_KEY))
 ABSTRACT_KEY := $(call hash,flow/lane/abstract.tcl,$(FINAL_KEY))
 NETLIST_KEY := $(call hash,flow/lane/netlist.tcl,$(PLACE_KEY))
+HANDOFF_SDC_KEY := $(call hash,flow/common/handoff_sdc.tcl constraints/rast_lane.func.sdc constraints/rast_lane.shift.sdc,$(FINAL_KEY))
 
 # the scripts in flow/common serve both levels
 LANE_COMMON := DESIGN_SDC=$(LANE_SDC) DESIGN_SETTINGS=flow/lane/settings.tcl DESIGN_LIBRARIES=flow/common/libraries.tcl \
@@ -108,6 +109,12 @@ $(LANE_DIR)/.view_%.$(VIEW_KEY): $(LANE_DIR)/.final.$(FINAL_KEY)
 $(LANE_DIR)/.abstract.$(ABSTRACT_KEY): $(LANE_DIR)/.final.$(FINAL_KEY)
 	$(call run_stage,abstract,$(call pnr_stage,abstract,flow/lane/abstract.tcl))
 
+# constraints of each mode as integration reads them, with the port budgets written out
+$(LANE_DIR)/.sdc_%.$(HANDOFF_SDC_KEY): $(LANE_DIR)/.final.$(FINAL_KEY)
+	$(call run_stage,sdc_$*,$(LANE_COMMON) DESIGN_SDC=constraints/rast_lane.$*.sdc DESIGN_IN=$(LANE_DIR)/final.odb \
+		DESIGN_SPEF=$(LANE_DIR)/rast_lane.spef HANDOFF_MODE=$* DESIGN_OUT=$(LANE_DIR)/views/rast_lane.$*.sdc \
+		$(call pnr_stage,sdc_$*,flow/common/handoff_sdc.tcl))
+
 $(LANE_DIR)/.netlist.$(NETLIST_KEY): $(LANE_DIR)/.place.$(PLACE_KEY)
 	$(call run_stage,netlist,$(call pnr_stage,netlist,flow/lane/netlist.tcl))
 
@@ -144,8 +151,9 @@ final-lane: $(LANE_DIR)/.final.$(FINAL_KEY)
 
 gds-lane: $(LANE_DIR)/.gds.$(GDS_KEY)
 
-views-lane: $(foreach corner,ss tt ff,$(LANE_DIR)/.view_$(corner).$(VIEW_KEY)) abstract-lane
-	@ls $(LANE_DIR)/rast_lane.lef $(LANE_DIR)/rast_lane_ss.lib $(LANE_DIR)/rast_lane_tt.lib $(LANE_DIR)/rast_lane_ff.lib $(LANE_DIR)/rast_lane.v
+views-lane: $(foreach corner,ss tt ff,$(LANE_DIR)/.view_$(corner).$(VIEW_KEY)) abstract-lane \
+	$(foreach mode,func shift,$(LANE_DIR)/.sdc_$(mode).$(HANDOFF_SDC_KEY))
+	@ls $(LANE_DIR)/views/rast_lane.func.sdc $(LANE_DIR)/views/rast_lane.shift.sdc $(LANE_DIR)/rast_lane.lef $(LANE_DIR)/rast_lane_ss.lib $(LANE_DIR)/rast_lane_tt.lib $(LANE_DIR)/rast_lane_ff.lib $(LANE_DIR)/rast_lane.v
 
 picture-lane: place-lane
 	QT_QPA_PLATFORM=offscreen timeout 600 openroad -threads $(TOOL_THREADS) -no_init -no_splash -exit flow/lane/picture.tcl > $(LANE_DIR)/logs/picture.log 2>&1
@@ -320,3 +328,22 @@ own-checks-bad:
 .PHONY: own-four-state-bad
 own-four-state-bad:
 	$(call own_four_state,lane_bad,$(FOUR_STATE_CELLS) $(filter-out %/rast_lane.sv,$(LANE_RTL)) $(OWN_BAD)/rtl/rast_lane.sv,rast_lane_xcheck)
+
+# sign-off of both levels from this checkout: each level to GDS and views, the sign-off command on
+# the lane and then on the top, which needs the lane's pass on the same layout, the own checks on
+# the final layouts and sign-off's parasitics, and the hand-off views; every step runs, and the
+# target fails if any step failed
+SIGNOFF_THREADS := 8
+
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	step() { name=$$1; shift; echo "== $$name"; start=$$(date +%s); \
+		"$$@" || failed="$$failed $$name"; echo "== $$name $$(( $$(date +%s) - start )) s"; }; \
+	step lane_layout $(MAKE) --no-print-directory gds-lane views-lane; \
+	step lane_signoff signoff run signoff/rast_lane.toml -j $(SIGNOFF_THREADS) --out $(LANE_SIGNOFF); \
+	step top_layout $(MAKE) --no-print-directory gds-top views-top; \
+	step top_signoff signoff run signoff/rast_top.toml -j $(SIGNOFF_THREADS) --out $(TOP_SIGNOFF); \
+	step own_checks $(MAKE) --no-print-directory signoff-own; \
+	step handoff $(MAKE) --no-print-directory handoff; \
+	[ -z "$$failed" ] || { echo "make signoff failed:$$failed"; exit 1; }; echo "make signoff: pass"

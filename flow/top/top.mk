@@ -12,20 +12,22 @@ LANE_LIB ?= $(LANE_DIR)/rast_lane_ss.lib
 export TOP_DIR TOP_SDC TOP_RTL LANE_LEF LANE_LIB
 
 # stage keys
-TOP_SYNTH_KEY := $(call hash,$(TOP_RTL) tools/synth_top.tcl $(TOP_SDC) $(wildcard $(LANE_LIB)),$(TOOL_VERSIONS))
+TOP_SYNTH_KEY := $(call hash,$(TOP_RTL) tools/synth_top.tcl $(TOP_SDC),$(TOOL_VERSIONS) $(VIEW_KEY))
 TOP_FLOORPLAN_KEY := $(call hash,tools/tools.mk tools/top_route.mk tools/pnr_stage.tcl flow/common/libraries.tcl flow/top/libraries.tcl \
 	flow/top/settings.tcl flow/top/floorplan.tcl flow/top/macros.tcl flow/top/pins.tcl flow/top/power.tcl,$(TOP_SYNTH_KEY) $(ABSTRACT_KEY))
 TOP_SCAN_KEY := $(call hash,flow/common/scan_swap.tcl,$(TOP_FLOORPLAN_KEY))
 TOP_GLOBAL_KEY := $(call hash,flow/top/layers.tcl flow/top/queries.tcl flow/top/global_place.tcl,$(TOP_SCAN_KEY))
 TOP_STITCH_KEY := $(call hash,flow/common/scan_stitch.tcl,$(TOP_GLOBAL_KEY))
 TOP_PLACE_KEY := $(call hash,flow/top/place.tcl,$(TOP_STITCH_KEY))
-TOP_CLOCK_KEY := $(call hash,flow/top/settings.tcl flow/top/corners.tcl flow/top/report.tcl flow/top/clock.tcl \
-	$(wildcard $(LANE_DIR)/rast_lane_ss.lib $(LANE_DIR)/rast_lane_ff.lib),$(TOP_PLACE_KEY))
+TOP_CLOCK_KEY := $(call hash,flow/top/settings.tcl flow/top/corners.tcl flow/top/report.tcl flow/top/clock.tcl,$(TOP_PLACE_KEY))
 TOP_REPAIR_KEY := $(call hash,flow/top/repair.tcl,$(TOP_CLOCK_KEY))
 TOP_GROUTE_KEY := $(call hash,flow/top/global_route.tcl,$(TOP_REPAIR_KEY))
 TOP_ROUTE_KEY := $(call hash,flow/top/route.tcl,$(TOP_GROUTE_KEY))
 TOP_FINAL_KEY := $(call hash,flow/top/final.tcl,$(TOP_ROUTE_KEY))
-TOP_GDS_KEY := $(call hash,flow/top/gds.py $(wildcard $(LANE_DIR)/final.gds),$(TOP_FINAL_KEY))
+TOP_GDS_KEY := $(call hash,flow/top/gds.py,$(TOP_FINAL_KEY) $(GDS_KEY))
+TOP_VIEW_KEY := $(call hash,flow/top/view.tcl,$(TOP_FINAL_KEY))
+TOP_ABSTRACT_KEY := $(call hash,flow/top/abstract.tcl,$(TOP_FINAL_KEY))
+TOP_HANDOFF_SDC_KEY := $(call hash,flow/common/handoff_sdc.tcl constraints/rast_top.func.sdc constraints/rast_top.shift.sdc,$(TOP_FINAL_KEY))
 
 # the scripts in flow/common serve both levels
 TOP_COMMON := DESIGN_SDC=$(TOP_SDC) DESIGN_SETTINGS=flow/top/settings.tcl DESIGN_LIBRARIES=flow/top/libraries.tcl \
@@ -45,7 +47,9 @@ define run_top_stage
 	@touch $@
 endef
 
-$(TOP_DIR)/.synth.$(TOP_SYNTH_KEY):
+# the top is synthesized and laid out on the lane's timing views and abstract, and its layout
+# takes in the lane's
+$(TOP_DIR)/.synth.$(TOP_SYNTH_KEY): $(foreach corner,ss tt ff,$(LANE_DIR)/.view_$(corner).$(VIEW_KEY))
 	$(call run_top_stage,synth,$(top_synth))
 
 $(TOP_DIR)/.floorplan.$(TOP_FLOORPLAN_KEY): $(TOP_DIR)/.synth.$(TOP_SYNTH_KEY) $(LANE_DIR)/.abstract.$(ABSTRACT_KEY)
@@ -91,11 +95,23 @@ top_stream = klayout -zz -r flow/top/gds.py -rd design=rast_top -rd lyt=$(PLATFO
 	-rd def_file=$(TOP_DIR)/final.def -rd lefs='$(TOP_LEFS)' -rd cell_gds='$(TOP_CELL_GDS)' \
 	-rd block_gds='rast_lane=$(LANE_DIR)/final.gds' -rd empty='fakeram_256x128 fakeregfile_128x64' -rd out_file=$(TOP_DIR)/final.gds
 
-$(TOP_DIR)/.gds.$(TOP_GDS_KEY): $(TOP_DIR)/.final.$(TOP_FINAL_KEY)
-	$(if $(wildcard $(LANE_DIR)/final.gds),,$(error the lane has no final.gds to merge))
+$(TOP_DIR)/.gds.$(TOP_GDS_KEY): $(TOP_DIR)/.final.$(TOP_FINAL_KEY) $(LANE_DIR)/.gds.$(GDS_KEY)
 	$(call run_top_stage,gds,$(top_stream))
 
-.PHONY: synth-top floorplan-top place-top picture-top picture-final-top check-top clock-top repair-top groute-top route-top final-top gds-top clean-top
+# timing views, one corner to a session
+$(TOP_DIR)/.view_%.$(TOP_VIEW_KEY): $(TOP_DIR)/.final.$(TOP_FINAL_KEY)
+	$(call run_top_stage,view_$*,VIEW_CORNER=$* $(call top_pnr_stage,view_$*,flow/top/view.tcl))
+
+$(TOP_DIR)/.abstract.$(TOP_ABSTRACT_KEY): $(TOP_DIR)/.final.$(TOP_FINAL_KEY)
+	$(call run_top_stage,abstract,$(call top_pnr_stage,abstract,flow/top/abstract.tcl))
+
+# constraints of each mode as integration reads them, with the port budgets written out
+$(TOP_DIR)/.sdc_%.$(TOP_HANDOFF_SDC_KEY): $(TOP_DIR)/.final.$(TOP_FINAL_KEY)
+	$(call run_top_stage,sdc_$*,$(TOP_COMMON) DESIGN_SDC=constraints/rast_top.$*.sdc DESIGN_IN=$(TOP_DIR)/11_final.odb \
+		DESIGN_SPEF=$(TOP_DIR)/final.spef HANDOFF_MODE=$* DESIGN_OUT=$(TOP_DIR)/views/rast_top.$*.sdc \
+		$(call top_pnr_stage,sdc_$*,flow/common/handoff_sdc.tcl))
+
+.PHONY: synth-top floorplan-top place-top picture-top picture-final-top check-top views-top handoff clock-top repair-top groute-top route-top final-top gds-top clean-top
 
 synth-top: $(TOP_DIR)/.synth.$(TOP_SYNTH_KEY)
 
@@ -143,3 +159,24 @@ picture-final-top: $(TOP_DIR)/.final.$(TOP_FINAL_KEY)
 		openroad -no_init -threads $(TOOL_THREADS) -exit flow/top/picture_final.tcl > $(TOP_DIR)/logs/picture_final.log 2>&1 \
 		|| { tail -n 30 $(TOP_DIR)/logs/picture_final.log; exit 1; }
 	@ls $(TOP_DIR)/pictures/routed.png $(TOP_DIR)/pictures/clock.png
+
+views-top: $(foreach corner,ss tt ff,$(TOP_DIR)/.view_$(corner).$(TOP_VIEW_KEY)) $(TOP_DIR)/.abstract.$(TOP_ABSTRACT_KEY) \
+	$(foreach mode,func shift,$(TOP_DIR)/.sdc_$(mode).$(TOP_HANDOFF_SDC_KEY))
+	@ls $(TOP_DIR)/views/rast_top.func.sdc $(TOP_DIR)/views/rast_top.shift.sdc $(TOP_DIR)/rast_top.lef $(foreach corner,ss tt ff,$(TOP_DIR)/rast_top_$(corner).lib)
+
+# what chip integration takes, for both levels: layout, abstract, netlist, parasitics, a timing
+# view a corner and the constraints of both modes
+HANDOFF_DIR := build/handoff
+handoff: gds-lane views-lane gds-top views-top
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/rast_lane $(HANDOFF_DIR)/rast_top
+	cp $(LANE_DIR)/final.gds $(HANDOFF_DIR)/rast_lane/rast_lane.gds
+	cp $(LANE_DIR)/rast_lane.lef $(LANE_DIR)/rast_lane.v $(LANE_DIR)/rast_lane.spef $(HANDOFF_DIR)/rast_lane
+	cp $(foreach corner,ss tt ff,$(LANE_DIR)/rast_lane_$(corner).lib) $(HANDOFF_DIR)/rast_lane
+	cp $(LANE_DIR)/views/rast_lane.func.sdc $(LANE_DIR)/views/rast_lane.shift.sdc $(HANDOFF_DIR)/rast_lane
+	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/rast_top/rast_top.gds
+	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/rast_top/rast_top.v
+	cp $(TOP_DIR)/final.spef $(HANDOFF_DIR)/rast_top/rast_top.spef
+	cp $(TOP_DIR)/rast_top.lef $(foreach corner,ss tt ff,$(TOP_DIR)/rast_top_$(corner).lib) $(HANDOFF_DIR)/rast_top
+	cp $(TOP_DIR)/views/rast_top.func.sdc $(TOP_DIR)/views/rast_top.shift.sdc $(HANDOFF_DIR)/rast_top
+	cd $(HANDOFF_DIR) && sha256sum */* > SHA256SUMS
+	@ls -l $(HANDOFF_DIR)/*
