@@ -119,19 +119,20 @@ foreach chain $chains {
     }
     set order [concat [lrange $order 0 $last-1] [lrange $order $last+1 end] [list [lindex $order $last]]]
 
-    # at the top, the lanes carry the rest of each chain from the scan input's first load to the
-    # scan output; the top's registers go ahead of them, between the scan input and that load
+    # at the top, the lanes carry each chain from the scan input to the net that drives the scan
+    # output, as the RTL wires them; the top's registers go behind the last lane, between that net
+    # and the scan output, so that every lane pin keeps the driver that the RTL gives it
     set in_net [[$block findBTerm $scan_in] getNet]
     set out_term [$block findBTerm $scan_out]
     set old_net [$out_term getNet]
     set blocks [lmap iterm [$in_net getITerms] { expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]} }]
+    $out_term disconnect
     if {[llength $blocks]} {
-        foreach iterm $blocks {
-            $iterm disconnect
-        }
+        # the net keeps the port's name otherwise, which the netlist would then give two nets
+        $old_net rename [regsub {\[(\d+)\]} $scan_out {_\1}]_lanes
+        set previous $old_net
     } else {
         # the feed-through that stands in for the chain goes
-        $out_term disconnect
         if {$old_net ne $in_net && ![llength [$old_net getBTerms]]} {
             if {![llength [lmap iterm [$old_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]} {
                 foreach iterm [$old_net getITerms] {
@@ -140,9 +141,9 @@ foreach chain $chains {
                 odb::dbNet_destroy $old_net
             }
         }
+        set previous $in_net
     }
 
-    set previous $in_net
     set position 0
     foreach flop $order {
         set scan_input [$flop findITerm SI]
@@ -153,13 +154,7 @@ foreach chain $chains {
         puts $report [format "%s\t%d\t%s\t%s\t%.3f\t%.3f" $scan_in [incr position] [$flop getName] $clock \
             [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
-    if {[llength $blocks]} {
-        foreach iterm $blocks {
-            $iterm connect $previous
-        }
-    } else {
-        $out_term connect $previous
-    }
+    $out_term connect $previous
     puts "$scan_in to $scan_out: [llength $order] registers of $clock"
 }
 close $report

@@ -32,5 +32,8 @@ if empty or orphans:
     print("cells outside the design: %s" % " ".join(sorted(orphans)))
     sys.exit(1)
 
-result.write(out_file)
+# no time stamps, so that the same layout streams to the same bytes
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+result.write(out_file, save)
 print("%s: %d cells, top %s" % (out_file, result.cells(), design))

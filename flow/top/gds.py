@@ -37,12 +37,31 @@ for name, path in blocks.items():
     if source_top is None or target is None:
         print("%s: no cell %s in the stream or in the design" % (path, name))
         sys.exit(1)
+    if abs(source.dbu - layout.dbu) > 1e-12:
+        print("%s: database unit %g, not the design's %g" % (path, source.dbu, layout.dbu))
+        sys.exit(1)
+
+    # the block's own top cell becomes the design's cell of that name; copying shapes alone would
+    # leave out its instances, so both are copied cell by cell
+    mapped = {}
     for cell in source.each_cell():
-        if cell.cell_index() != source_top.cell_index() and cell.name not in kit_cells:
-            cell.name = "%s_%s" % (name, cell.name)
-    mapping = pya.CellMapping()
-    mapping.from_names_full(layout, target.cell_index(), source, source_top.cell_index())
-    target.copy_tree_shapes(source_top, mapping)
+        if cell.cell_index() == source_top.cell_index():
+            mapped[cell.cell_index()] = target.cell_index()
+        elif cell.name in kit_cells:
+            mapped[cell.cell_index()] = layout.cell(cell.name).cell_index()
+        else:
+            mapped[cell.cell_index()] = layout.add_cell("%s_%s" % (name, cell.name))
+    layers = [(index, layout.layer(info)) for index, info in zip(source.layer_indexes(), source.layer_infos())]
+    for cell in source.each_cell():
+        if cell.cell_index() != source_top.cell_index() and cell.name in kit_cells:
+            continue
+        destination = layout.cell(mapped[cell.cell_index()])
+        for source_layer, target_layer in layers:
+            destination.shapes(target_layer).insert(cell.shapes(source_layer))
+        for instance in cell.each_inst():
+            array = instance.cell_inst.dup()
+            array.cell_index = mapped[instance.cell_index]
+            destination.insert(array)
 
 # only the cells that the design uses
 result = pya.Layout()
@@ -58,6 +77,9 @@ if missing or orphans:
     print("cells outside the design: %s" % " ".join(sorted(orphans)))
     sys.exit(1)
 
-result.write(out_file)
+# no time stamps, so that the same layout streams to the same bytes
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+result.write(out_file, save)
 print("%s: %d cells, top %s, empty abstracts %s" % (out_file, result.cells(), design,
                                                     " ".join(sorted(name for name in allowed if result.has_cell(name)))))

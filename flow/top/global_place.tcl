@@ -30,8 +30,12 @@ foreach term [$block getBTerms] {
 dict for {key ports} $strips {
     lassign $key edge half
     set ys [lmap port $ports { lindex $port 1 }]
-    set low [expr {max($band_bottom, [tcl::mathfunc::min {*}$ys] - $margin)}]
-    set high [expr {min($band_top, [tcl::mathfunc::max {*}$ys] + $margin)}]
+    # the two strips of an edge meet at the band's middle and never overlap, since a site under
+    # two regions belongs to one of them and the other's cells there count as misplaced
+    set floor [expr {$half eq "north" ? $band_middle : $band_bottom}]
+    set ceiling [expr {$half eq "north" ? $band_top : $band_middle}]
+    set low [expr {max($floor, [tcl::mathfunc::min {*}$ys] - $margin)}]
+    set high [expr {min($ceiling, [tcl::mathfunc::max {*}$ys] + $margin)}]
     set left [expr {$edge eq "west" ? $band_left : $band_right - $strip}]
     set region [odb::dbRegion_create $block ${edge}_${half}_ports]
     $region setRegionType INCLUSIVE
