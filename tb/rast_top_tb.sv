@@ -805,11 +805,14 @@ module rast_top_tb;
     join
   endtask
 
+  // the design's own assertions wait for the first resets, since a gate-level run starts from any state
   task automatic power_up();
+    $assertoff(0, dut);
     fork
       core_reset_release(2 * CORE_RESET_CLOCKS, 1'b0);
       ring_reset_release(RING_RESET_CLOCKS, 1'b0);
     join
+    $asserton(0, dut);
   endtask
 
   // runs
