@@ -1,4 +1,4 @@
-include = "signoff/rast_top.limits.toml"
+include = ["signoff/rast_top.limits.toml", "signoff/rast_top.power.toml"]
 design = "designs/rast_top.json"
 patience = 3
 
@@ -28,3 +28,40 @@ model = ["tb/models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops are swapped to scan flops after the floorplan and stitched by location after the first placement into the chains that the RTL runs through the lanes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_ring.acknowledge", "u_ring.hold_level", "u_ring.u_hold_sync.q", "u_dispatch.stopped", "u_dispatch.clear_busy"]
+reason = "clear-color write handshake (request and acknowledge), render hold and its echo, and the dispatcher's stopped and clear-busy status: each is one level signal that reaches the other clock through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_sync.stages"]
+modes = ["func"]
+reason = "asynchronous core reset, released through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset.u_ring_sync.stages"]
+modes = ["func"]
+reason = "asynchronous ring reset, released through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.core_rst_n", "u_reset.ring_logic_rst_n"]
+modes = ["func"]
+reason = "each domain's registered reset reaches the other clock through a two-flop synchronizer and returns that side of the handshake to idle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.write_data"]
+to = ["u_ring.clear_color"]
+reason = "held clear-color write data, stable while the request is high; clear_color loads only on the synchronized request, and the acknowledge returns before the ring side changes the data"
