@@ -149,6 +149,10 @@ check-top: $(TOP_DIR)/.place.$(TOP_PLACE_KEY)
 	$(call top_pnr_stage,place,flow/top/check.tcl) > $(TOP_DIR)/logs/check.log 2>&1 \
 		|| { tail -n 30 $(TOP_DIR)/logs/check.log; exit 1; }
 	@cat $(TOP_DIR)/reports/floorplan_check.txt
+	@# sign-off feeds the grid at the points that the floorplan's power script writes
+	@cmp -s signoff/rast_top.power.toml $(TOP_DIR)/power_sources.toml \
+		|| { echo "FAIL: signoff/rast_top.power.toml is not the floorplan's $(TOP_DIR)/power_sources.toml"; exit 1; }
+	@echo "sign-off's feed points are the floorplan's"
 
 clean-top:
 	rm -rf $(TOP_DIR)
