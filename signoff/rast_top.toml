@@ -65,3 +65,10 @@ scheme = "qualified"
 from = ["u_ring.write_data"]
 to = ["u_ring.clear_color"]
 reason = "held clear-color write data, stable while the request is high; clear_color loads only on the synchronized request, and the acknowledge returns before the ring side changes the data"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["g_lane[*].u_lane.scan_in"]
+modes = ["func"]
+reason = "scan data: with scan_en low every scan flop in the lanes takes its functional input, so the lanes never sample scan_in in this mode; the chains shift only in shift mode, on the shift clock"
