@@ -44,11 +44,13 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # memories
-# their supply pins are M4 rails across the macro; M5 straps at half the band's pitch take them up.
-# The band's straps stop 4 um short of a memory's pin edges and 1 um short of its ends, so that they
-# still cross the rails that the rows bring within the lane gap of it
+# their supply pins are M4 rails across the macro; M5 straps at a quarter of the band's pitch take
+# them up. Sign-off draws a memory's current at its middle, and at half the band's pitch the 8.4 um
+# wide register files dropped 2.5% there, most of it in the few vias from their rails. The band's
+# straps stop 4 um short of a memory's pin edges and 1 um short of its ends, so that they still
+# cross the rails that the rows bring within the lane gap of it
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_128x64} -halo {4.0 1.0}
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.6
 add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
