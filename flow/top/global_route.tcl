@@ -20,6 +20,37 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# port buffers
+# repair can move logic onto an input port's net, ahead of the buffer that buffer_ports put there
+# (a NOR2 took pix_ready directly); each such load goes back behind a buffer of its own at the pin
+set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {[$term getIoType] ne "INPUT" || $net eq "NULL"} {
+        continue
+    }
+    set logic [lmap iterm [$net getITerms] {
+        expr {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
+    }]
+    if {![llength $logic]} {
+        continue
+    }
+    set name [regsub -all {[][]} [$term getName] _]
+    set buffer [odb::dbInst_create $block $port_buffer port_buffer_$name]
+    set box [[lindex [$term getBPins] 0] getBBox]
+    $buffer setLocation [$box xCenter] [$box yCenter]
+    $buffer setPlacementStatus PLACED
+    set buffered [odb::dbNet_create $block ${name}_buffered]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    foreach iterm $logic {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    puts "port [$term getName]: [llength $logic] loads moved behind port_buffer_$name"
+}
 global_connect
 detailed_placement
 check_placement -verbose
