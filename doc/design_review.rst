@@ -85,10 +85,10 @@ marked open names the run that is still to be made.
      - high
      - After every core reset the color buffer is filled with the clear color
        while ``seg_ready`` is low. Untouched blocks read as zero coverage.
-     - +test=reset_core (``rst_n`` at beat 200 and mid-path) on RTL. The same
-       run on the netlist from random and all-ones macro contents is still to
-       be made
-     - covered on RTL, netlist open
+     - +test=reset_core (``rst_n`` at beat 200 and mid-path) on RTL, and every
+       top bench run on the synthesized and final netlists from three random
+       starts and from all ones, memories included (``signoff`` gatesim)
+     - covered
    * - R7
      - With 4x3 blocks, blocks (0,0) and (0,1) share row pair 1 in one
        accumulator word, so whole-word writes lose row 3 and the forward
@@ -116,13 +116,13 @@ marked open names the run that is still to be made.
      - medium
      - Trunk of BUFx16f every 100 um on double-width wire at 360 ps, lane tree
        at 170 ps, (360 + 170) x 1.05 = 557 ps. Skew split 60 ps in a lane and
-       30 ps between lane pins. Ring trunk buffers BUFx8 or larger. In the top
-       placement run of 2026-12-25 the farthest lane clock pin lies about
-       130 um further than planned, which raises the estimate to about 600 to
-       620 ps, so the trunk must be faster than 36 ps per 100 um.
-     - the lane's first clock-tree report at SS, the flat insertion and skew
-       script at SS and FF for both clocks
-     - open, at risk
+       30 ps between lane pins. Ring trunk buffers BUFx8 or larger. The lane
+       came out 16 um wider than estimated, so the built trunk uses BUFx16f
+       SLVT every 200 um or less (about 27 ps per 100 um at SS) and BUFx12f
+       SLVT for ``ring_clk``.
+     - the lane's clock-tree report at SS, the flat insertion and skew script
+       (``make insertion-skew``) at SS, TT and FF for both clocks
+     - covered
    * - R10
      - About 215 mW at TT is 1.7 W/mm2 over the lane rows and 2.6 W/mm2 over
        four adjacent segment-list macros. A comparable grid fed at one point
@@ -131,9 +131,9 @@ marked open names the run that is still to be made.
      - The 3% is split as 2.5% for the top and 0.5% for a lane, sign-off gets
        the bump pads as sources, and the segment-list macros stand as two
        separated pairs.
-     - ``signoff --only ir`` at both levels, with the 378 assumed bumps as
-       1,134 sources on M9
-     - open
+     - ``signoff`` ir at both levels, with the 369 assumed bumps as 1,107
+       sources on M9
+     - covered
    * - R11
      - The size ceilings of 56,000 and 34,000 cells pass synthesis up to 84,000
        and 51,000, twice the estimates.
@@ -149,8 +149,8 @@ marked open names the run that is still to be made.
        limits ask 100 ps.
      - low
      - The plan follows the limits.
-     - shift-mode timing in ``signoff``
-     - open
+     - shift-mode timing in ``signoff`` (slack and sdc at both levels)
+     - covered
    * - R13
      - A clock gate whose test enable is held at 1 passes no edge in the
        timer, so shift hold goes unrepaired. ``seg_ready`` cleared by the
@@ -161,8 +161,8 @@ marked open names the run that is still to be made.
        one edge ahead of the logic (S3). The sustained workload uses records
        of three or more blocks.
      - +test=reset_core, +test=workload_capsule, and shift hold in
-       ``signoff``
-     - covered, shift hold open
+       ``signoff`` at both levels
+     - covered
    * - S1
      - A frame writer that waits for ``pix_valid`` before raising
        ``pix_ready`` never gets a beat, because the output register loads only

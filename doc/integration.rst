@@ -27,28 +27,36 @@ Hand-off views
        routes signals on M2 to M7 and uses M8 and M9 for its supply mesh
    * - Liberty
      - top, lane
-     - timing models at SS (0.63 V, 100 C) and FF, for the func and shift
-       modes. Paths through the SRAM macros rest on typical-only macro views
-       with a 10% derate, so those figures are estimates
+     - timing models at SS (0.63 V, 100 C), TT and FF for the func mode, each
+       written in a session with that corner alone and from constraints without
+       driving cells. Paths through the SRAM macros rest on typical-only macro
+       views with a 10% derate, so those figures are estimates. A timing model
+       leaves out exceptions with ``-through`` or ``-to``, which end at the
+       synchronizers and the scan ports, so it is tighter there than the
+       constraints
    * - netlist
      - top, lane
-     - Verilog, with scan flops and chains stitched
+     - Verilog, with scan flops and chains stitched, without tap and filler
+       cells
    * - SPEF
      - top, lane
-     - extracted parasitics of the routed layout
+     - parasitics of the routed layout, extracted by OpenROAD with the kit's
+       rules, one set for every corner
    * - SDC
      - top, lane
-     - one file for each level and mode (func, shift)
+     - one file for each level and mode (func, shift), written out by the timer
+       from the project's constraints, with each port budget counted from the
+       port register that the built tree gives and the mode's case analysis
+       applied
    * - model
      -
      - the Python package ``rast_model``, which defines the arithmetic and the
        tile output
 
-Once routing is complete, the views are built under ``build/`` by the lane's
-view stage and the top's GDS stage, from a clean checkout, with ``make views``
-(the target name is still to be confirmed). The Liberty models give the clock
-insertion delay to the port registers, so the SoC clock tree can be balanced
-to it.
+``make handoff`` builds every level from a clean checkout to GDS and writes the
+views to ``build/handoff/rast_lane`` and ``build/handoff/rast_top``, with a
+``SHA256SUMS`` file. The Liberty models give the clock insertion delay to the
+port registers, so the SoC clock tree can be balanced to it.
 
 
 Clocks and resets

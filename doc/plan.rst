@@ -832,8 +832,11 @@ go unrepaired. Flops are swapped to scan flops after the floorplan and stitched
 by location after global placement, at both levels. No chain mixes clock
 domains, so no lockup latch is needed. In the RTL every ``scan_out`` is a wire
 from its ``scan_in``. Every register in a chain inverts the scan data, so a
-chain of n registers delivers its input inverted if n is odd. The lane counts
-below are from the lane placement run of 2026-12-25.
+chain of n registers delivers its input inverted if n is odd. At the top the
+lane chains come first, as the RTL wires them, and the top's own flops follow
+them to the scan output, so that every lane pin keeps the driver that the RTL
+gives it. No chain ends on a synchronizer's first stage. The lane counts below
+are from the lane placement run of 2026-12-25.
 
 .. list-table::
    :header-rows: 1
@@ -854,11 +857,12 @@ below are from the lane placement run of 2026-12-25.
    * - top
      - 0 to 3
      - chain c runs through lane chains 0 then 1 of lanes 4c to 4c + 3 in
-       order, plus the top's own core flops
+       order, then through a quarter of the top's own core flops to
+       ``scan_out[c]``
    * - top
      - 4, 5
-     - lane chain 2 of lanes 0 to 7 and of lanes 8 to 15, plus the top's own
-       ring flops
+     - lane chain 2 of lanes 0 to 7 and of lanes 8 to 15, then half of the
+       top's own ring flops each
 
 
 Floorplan
@@ -1012,33 +1016,56 @@ register. The minimum input and output delays are 0.
 Clock tree
 ----------
 
-``clk`` enters at the middle of the west edge. The top's tree is a designed
-trunk on a non-default rule (double width and spacing), horizontal on M6 and
-vertical on M7, with BUFx16f buffers (LVT or SLVT) about every 100 um. It runs
-to the middle of the band and splits into balanced east and west branches that
-drop to each lane's clock pin and to the band's sinks. The tree builder runs
-below the trunk only, and the SRAM clock pins are joined to the register tree
-after it is built. ``ring_clk`` uses the same structure with BUFx8 or larger
-buffers on its trunk.
+``clk`` and ``ring_clk`` enter at the middle of the west edge. Each has a
+designed trunk that runs east along the band's middle from the strip of port
+registers to the middle of the lane columns, in equal segments of at most
+200 um, and then splits in halves until it reaches the eight lane columns. At
+a split one buffer drives each half, so every lane pin lies behind the same
+number of buffers and about the same length of wire. At each column one buffer
+drives the north and south lane clock pins, and another drives the band's
+registers nearest that column, which the tree builder takes from there. A
+clock gate whose registers lie nearest to several columns is copied once for
+each column. The SRAM clock pins are joined to the register tree of their
+column after the tree is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``clk``
+     - ``ring_clk``
+   * - trunk and split buffers
+     - BUFx16f SLVT
+     - BUFx12f SLVT
+   * - trunk wire
+     - M6 along the band, M7 down to the lane pins, 0.16 um wide at twice the
+       spacing
+     - the same, 4.32 um south of the ``clk`` trunk
+   * - band taps
+     - BUFx16f LVT root, tree builder below (BUFx4f to BUFx12f LVT, 30 ps
+       target skew)
+     - the same
+   * - balance
+     - up to ten rounds of BUFx2 LVT delay buffers (about 24 ps each at SS)
+       ahead of the early taps
+     - the same
+
+The kit's width table has no double width on M6 and M7, so the trunk takes the
+next width, 0.16 um. A 200 um segment of M6 with a BUFx16f SLVT takes about
+54 ps at SS with the late derate, 27 ps per 100 um, against 36 ps per 100 um
+for the BUFx16f LVT every 100 um that was first planned. The faster trunk pays
+for the lane being 16 um wider than estimated, which put the farthest lane
+clock pin about 130 um further from the port.
 
 Insertion delay is measured from the clock port to every sink at every corner,
-with the 5% late derate, and is at most 595 ps for both clocks. A buffer with
-100 um of double-width wire takes about 36 ps at SS, so the trunk was budgeted
-at 360 ps to a farthest lane pin about 900 um of wire from the port. A lane's
-own tree (port buffer, root, branches and leaf buffers) was estimated at 130 to
-160 ps for 3,800 flops and is budgeted at 170 ps. The total is
-(360 + 170) x 1.05 = 557 ps. Of the 100 ps block-wide skew, 60 ps is given to a
-lane's own tree and 30 ps to the spread between lane clock pins. The limit
-within a lane is 80 ps.
-
-The insertion budget is an open risk. Each micrometre of extra lane width adds
-about 8 um of trunk, and the lane came out 16 um wider than the estimated
-105 um. In the top placement run of 2026-12-25 the farthest lane clock pin lies
-about 130 um further from the port than planned. At 36 ps per 100 um the
-insertion estimate rises to about 600 to 620 ps, over the 595 ps limit, so the
-trunk must be faster than 36 ps per 100 um. The lane's 5,504 flops also exceed
-the 3,800 of the lane tree estimate. This stays open until the trees are built
-and the flat insertion and skew script has run.
+with the 5% late derate, and is at most 595 ps for both clocks. Of the 100 ps
+block-wide skew, 60 ps is given to a lane's own tree and 30 ps to the spread
+between lane clock pins. The limit within a lane is 80 ps. The lane pins are
+reached first, and the band's registers and memories later by about the
+lane's own tree delay, so that the lane flops and the band's flops see the
+clock together. The measured figures are listed in the README with the runs
+that gave them.
 
 
 Power
@@ -1070,8 +1097,9 @@ a few tenths of a percent.
      - 1.6 um straps at a 12.5 um pitch
    * - bumps
      - assumed 16 um square on a 25 um checkerboard of VDD and VSS, so 50 um
-       between bumps of one rail, 378 bumps over the die. They are given to
-       sign-off as 1,134 source points on M9
+       between bumps of one rail, 369 bumps over the die. They are given to
+       sign-off as 1,107 source points on M9, three on the strap under each
+       bump
 
 .. list-table::
    :header-rows: 1
@@ -1180,49 +1208,50 @@ Budgets
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 30 22
+   :widths: 20 45 35
 
    * - Budget
      - Figure
-     - Measured
      - Checked by
    * - lane size
      - 28,000 cells planned, ceiling 56,000
-     - 28,971 cells (first synthesis)
      - own count, sign-off size
    * - top size
      - 17,000 own cells planned, ceiling 34,000
-     - 20,505 own cells (first synthesis)
      - own count, sign-off size
    * - insertion delay
      - at most 595 ps, both clocks, every corner (plan 557 ps)
-     - open, estimate 600 to 620 ps with the placed die
      - flat insertion script
    * - skew
      - 100 ps block-wide, 80 ps within a lane (plan 60 and 30 ps)
-     - open
      - flat skew script
    * - SLVT share
      - at most 32% of cells at each level
-     - lane 18.5% (placement)
      - own script
    * - utilization
      - 58% in each lane
-     - outline at 58% of the first synthesis, 59.35% with the current RTL
      - own script
    * - static IR drop
      - 2.5% top, 0.5% lane
-     - open
      - ``signoff``
    * - placement
      - every scripted register within 1 um of its site, every lane
-     - 0.000 um in the lane placement run
      - own script
    * - throughput
      - 95% of peak for capsules and for quadratics
-     - 100.04% and 100.10%
      - testbench figures
 
+The measured figures are listed in the README with the runs that gave them.
 The ceilings are twice each level's estimate, because synthesis settings alone
 move the count by half. The planned sizes are held by the project's own count
 and by the lane-count rule.
+
+The sizes count the synthesized netlist, which holds no buffers. The routed top
+holds about 50,000 logic cells: the 20,504 of synthesis with its flops swapped
+for scan flops, and about 29,000 buffers that the layout adds. Of these, about
+16,500 come from setup repair along the band, where the broadcast and the
+coverage return run up to 450 um, 8,200 from slew repair, 2,600 from hold
+repair (the memories alone need about 50 ps of hold at each input) and 1,000
+from the wire-length limit. The lane's routed netlist holds 32,302 cells
+against the 28,971 of synthesis, most of the difference in its clock tree and
+repair buffers.
