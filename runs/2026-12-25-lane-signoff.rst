@@ -56,3 +56,9 @@ inside the 170 ps budget. LVT buffers had reached 188 ps.
 Left unchecked: the M5 density rule (15 to 90%), which neither the router nor
 the deck checks, and the hold margin inside the lane under flat timing at the
 top (+8.5 ps alone).
+
+The lane was run again on the stream of commit e450011, which is written
+without time stamps, so that the top's levels check finds the lane's pass on
+the GDS that the top merges. The rebuilt lane gave the same final DEF, netlist,
+LEF and Liberty views byte for byte, and the run passed 27 checks, the record
+check among them (``SIGNOFF PASS rast_lane: 27 passed``).

@@ -73,3 +73,30 @@ clocks until a tree is built. Area is the placed standard-cell area.
      - 11 gcells at global route
      - 0
      - 50,234 placed logic cells
+   * - `top-signoff-first <2026-12-25-top-signoff-first.rst>`_
+     - top
+     - GDS, sign-off (stopped in DRC)
+     - +49.5 (partial run)
+     - 0
+     - +2.3
+     - 0
+     - not reached
+     - 49,835 placed logic cells
+   * - `top-signoff-second <2026-12-25-top-signoff-second.rst>`_
+     - top
+     - GDS, sign-off
+     - +63.9
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 49,693 placed cells, IR 2.52%
+   * - `top-signoff <2026-12-25-top-signoff.rst>`_
+     - top
+     - GDS, sign-off
+     - +28.7
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 49,991 placed cells, IR 2.28%
