@@ -100,3 +100,12 @@ clocks until a tree is built. Area is the placed standard-cell area.
      - 0
      - 0
      - 49,991 placed cells, IR 2.28%
+   * - `own-checks <2026-12-25-own-checks.rst>`_
+     - both
+     - own checks on the signed-off layouts
+     - +38.0 (flat, SS)
+     - 0
+     - +9.7 (flat, FF)
+     - n/a
+     - n/a
+     - insertion 531.3 ps, skew 55.3 ps
