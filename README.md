@@ -25,8 +25,8 @@ lane-signoff) and the top on its routed layout with the lanes merged in (run
 top-signoff, 29 checks, the levels check among them). The project's own checks
 pass on the same layouts with sign-off's parasitics (run own-checks). These
 runs were made one by one on a build that `make` made from the committed files;
-`make signoff`, which makes them in one piece from a clean checkout, had not
-finished by the commit below (see Open).
+`make signoff`, which makes them in one piece from a clean checkout, has not
+yet passed in one piece (see Open).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -97,9 +97,13 @@ check from the freeze on. The measured outlines, for the limits:
 
 ### Open
 
-- `make signoff` has been run in one piece from a clean clone of 875cac9 only
-  up to @CLEAN@. The signed-off figures above come from the same stages run one
-  by one on this build.
+- `make signoff` in one piece from a clean clone of 875cac9 rebuilt both
+  levels (the top's final DEF equal byte for byte to the signed-off one), gave
+  SIGNOFF PASS at the lane, and passed 29 checks at the top but failed its
+  record check, because that commit did not yet hold the top's recorded figures
+  (committed later, in 16f9b6f). Every figure of that run equals the recorded
+  one. Its own-check step had not finished when this was written, so one
+  uninterrupted `make signoff` with every step passing is still to be run.
 - Known misses, with no effect at the ports: the mutant that inverts the
   profile clock gate's clock pin (a half-cycle shift of a register that is
   written only under the render hold) and the `!test_mode` term of the lane
