@@ -3,7 +3,7 @@ read_db $::env(DESIGN_IN)
 file mkdir [file dirname $::env(DESIGN_OUT)]
 
 # the mode's case analysis is what sign-off applies; the port budgets are written out against the
-# port registers that the tree gives, so the file reads without the helper that placed them
+# port registers that the tree gives, so the file reads without the procedures that placed them
 set ::env(SIGNOFF_MODE) $::env(HANDOFF_MODE)
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
