@@ -25,3 +25,8 @@ name = ["clk", "ring_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.1]
+
+[[goal]]
+figure = "die_area_um2"
+min = 7420.0
+max = 7550.0

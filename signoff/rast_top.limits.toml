@@ -61,3 +61,7 @@ min = 95.0
 [[goal]]
 figure = "bench_quadratic_rate_pct"
 min = 95.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 240000.0
