@@ -298,10 +298,15 @@ cycle c + 35, whatever packet it belongs to, so words leave in the order they
 entered with the gaps kept. A node only sets bits 3 to 0 of a header, and the
 sender sends them as 0.
 
-Gaps between words are allowed, with one limit. The data word of a write to
-node 16 must enter ``ring_in`` no more than 32 ring cycles after its header. A
-release sent with a longer gap is not recognised at the exit node, and the
-entry node then treats it as in flight until the next ring reset.
+Gaps of any length are allowed between words, and other packets never come
+between a header and its data word. A write to CONTROL must have its data word
+pass the entry node before its header reaches the exit node, which holds for a
+data word that enters ``ring_in`` at most 32 ring cycles after its header (31
+idle cycles between them). A CONTROL header that reaches the exit node before
+its data word has passed the entry node, or in the same cycle, leaves with
+refused set, its data word is ignored, and the hold keeps its state, so the
+writer sends the packet again. Lane and CLEAR_COLOR writes are taken whatever
+the gap.
 
 .. list-table:: Header word
    :header-rows: 1
@@ -454,13 +459,15 @@ last core reset. After one reset alone the two copies can differ.
      - entry
      - refused while a release is in flight. Otherwise the hold is set as the
        data word passes the entry node, and taken is set as the header passes
-       the exit node
+       the exit node. Refused at the exit, with no effect, if the data word had
+       not passed the entry node
    * - write CONTROL with bit 0 = 0 (a release)
      - exit
-     - refused at the entry while a release is in flight. At the exit, if the
-       header arrives with busy clear and the top's own handshake is idle, the
-       hold is cleared and taken is set. Otherwise refused is set and the hold
-       stays set
+     - refused at the entry while a release is in flight. Refused at the
+       exit, with no effect, if the data word had not passed the entry node.
+       Otherwise, if the header arrives at the exit with busy clear and the
+       top's own handshake is idle, the hold is cleared and taken is set, and
+       if not, refused is set and the hold stays set
    * - write CLEAR_COLOR
      - entry
      - blocked while the hold is clear or stopped is not seen. Otherwise
@@ -538,6 +545,10 @@ Where requests meet
        once every handshake has closed
    * - Hold set or second release behind a release in flight
      - refused at the entry node
+   * - CONTROL write whose data word enters more than 32 ring cycles after
+       its header, with or without other packets before or after it
+     - refused at the exit node, no effect. The data word is ignored, and the
+       next CONTROL write is handled on its own
    * - CLEAR_COLOR write during a clear fill, or while a refill waits
      - refused
    * - CLEAR_COLOR write while a tile is streamed
@@ -579,11 +590,9 @@ First access after each reset
      - evaluated normally
    * - ``ring_rst_n``
      - word at ``ring_in``
-     - not allowed before the sixth rising edge of ``ring_clk`` at which
-       ``ring_rst_n`` is high. A word at one of the first three edges is
-       dropped. A word at the fourth or fifth edge can be counted by the entry
-       node and not by the lanes, which puts them out of step until the next
-       ring reset. From the sixth edge the first word taken is a header
+     - a word at one of the first five rising edges of ``ring_clk`` at which
+       ``ring_rst_n`` is high is dropped by every node. From the sixth edge the
+       first word taken is a header, at every node
    * - ``ring_rst_n`` (lane)
      - word at the lane's ring input in the first cycle after the registered
        reset ends (the second ring cycle with the pin high)

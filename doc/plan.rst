@@ -803,10 +803,11 @@ which ``rst_n`` is low (the fifth if the first synchronizer flop resolves
 late). ``ring_out_valid`` is low from the fourth rising edge of ``ring_clk`` at
 which ``ring_rst_n`` is low (likewise the fifth). The ring takes words from the
 sixth rising edge of ``ring_clk`` at which ``ring_rst_n`` is high. The lane
-ring resets pass one register in the top and the lane's pin register, so the
-top's entry node leaves reset two ring cycles before the lanes. A word offered
-at the fourth or fifth edge can therefore reach the entry node but not the
-lanes, and the interface specification forbids it.
+ring resets pass one register in the top and the lane's pin register, and the
+top's entry and exit nodes take their reset through two registers of the same
+length (``ring_node_rst_n``), so every node leaves reset at the same edge and
+counts the same words. A word offered at one of the first five edges is dropped
+by every node.
 
 Modes and scan
 ~~~~~~~~~~~~~~

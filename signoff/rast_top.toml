@@ -56,7 +56,7 @@ reason = "asynchronous ring reset, released through its two-flop reset synchroni
 
 [[crossing]]
 scheme = "reset"
-from = ["u_reset.core_rst_n", "u_reset.ring_logic_rst_n"]
+from = ["u_reset.core_rst_n", "u_reset.ring_node_rst_n"]
 modes = ["func"]
 reason = "each domain's registered reset reaches the other clock through a two-flop synchronizer and returns that side of the handshake to idle"
 

@@ -12,6 +12,7 @@ module rast_reset
   output logic [LANE_PAIRS-1:0] lane_rst_n,
   output logic                  ring_port_rst_n,
   output logic                  ring_logic_rst_n,
+  output logic                  ring_node_rst_n,
   output logic                  ring_core_rst_n,
   output logic [LANE_PAIRS-1:0] lane_ring_rst_n
 );
@@ -42,6 +43,16 @@ module rast_reset
     ring_logic_rst_n <= ring_port_rst_n;
   end
 
+  // the top's ring nodes leave reset with the lane nodes, whose reset passes
+  // the lane-pair register and the lane's pin register, so that every node
+  // counts the same words after a ring reset
+  logic ring_node_delay_n;
+
+  always_ff @(posedge ring_clk) begin
+    ring_node_delay_n <= ring_logic_rst_n;
+    ring_node_rst_n <= ring_node_delay_n;
+  end
+
   // each reset seen from the other clock, released in test mode
   logic core_in_ring;
   logic ring_in_core;
@@ -54,7 +65,7 @@ module rast_reset
 
   rast_sync u_ring_to_core (
     .clk(clk),
-    .d(ring_logic_rst_n),
+    .d(ring_node_rst_n),
     .q(ring_in_core)
   );
 

@@ -29,6 +29,7 @@ module rast_top
   logic [LANE_PAIRS-1:0] lane_rst_n;
   logic                  ring_port_rst_n;
   logic                  ring_logic_rst_n;
+  logic                  ring_node_rst_n;
   logic                  ring_core_rst_n;
   logic [LANE_PAIRS-1:0] lane_ring_rst_n;
 
@@ -44,6 +45,7 @@ module rast_top
     .lane_rst_n(lane_rst_n),
     .ring_port_rst_n(ring_port_rst_n),
     .ring_logic_rst_n(ring_logic_rst_n),
+    .ring_node_rst_n(ring_node_rst_n),
     .ring_core_rst_n(ring_core_rst_n),
     .lane_ring_rst_n(lane_ring_rst_n)
   );
@@ -238,7 +240,7 @@ module rast_top
   rast_top_ring u_ring (
     .ring_clk(ring_clk),
     .ring_port_rst_n(ring_port_rst_n),
-    .ring_rst_n(ring_logic_rst_n),
+    .ring_rst_n(ring_node_rst_n),
     .ring_core_rst_n(ring_core_rst_n),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),

@@ -41,6 +41,7 @@ module rast_top_ring
   logic        release_in_flight;
   logic [4:0]  controls_in_flight;
   logic [4:0]  controls_ahead;
+  logic        exit_control;
 
   assign stopped_view = hold_level && hold_seen && stopped_seen;
   assign top_idle = !request && !acknowledge_seen;
@@ -114,8 +115,20 @@ module rast_top_ring
   logic       release_enter;
   logic       color_take;
 
-  assign hold_set = entry_data && pending_control && in_data[0];
-  assign release_enter = entry_data && pending_control && !in_data[0];
+  // a control header that reaches the exit before its data word has entered
+  // is refused there, and its data word is then ignored, so that a writer that
+  // pauses between the words sends the packet again and the exit never waits
+  // for a header that has already left
+  logic control_waiting;
+  logic control_expire;
+  logic control_void;
+  logic control_live;
+
+  assign control_waiting = pending_control && entry_data_phase;
+  assign control_expire = exit_control && control_waiting && controls_in_flight == 5'd1;
+  assign control_live = pending_control && !control_void && !control_expire;
+  assign hold_set = entry_data && control_live && in_data[0];
+  assign release_enter = entry_data && control_live && !in_data[0];
   assign color_take = entry_data && pending_color;
 
   always_ff @(posedge ring_clk) begin
@@ -124,6 +137,7 @@ module rast_top_ring
       pending_read <= 1'b0;
       pending_color <= 1'b0;
       pending_control <= 1'b0;
+      control_void <= 1'b0;
       chain_out_valid <= 1'b0;
     end else begin
       if (in_valid) begin
@@ -133,6 +147,9 @@ module rast_top_ring
         pending_read <= read_header;
         pending_color <= color_taken;
         pending_control <= control_taken;
+        control_void <= 1'b0;
+      end else if (control_expire) begin
+        control_void <= 1'b1;
       end
       chain_out_valid <= in_valid;
     end
@@ -172,7 +189,6 @@ module rast_top_ring
   // a release is recognised only when its data word passes the entry, and the
   // exit finds its header by counting the hold writes taken ahead of it
   logic exit_data_phase;
-  logic exit_control;
   logic exit_release;
   logic release_allowed;
   logic hold_clear;
@@ -185,8 +201,8 @@ module rast_top_ring
 
   always_comb begin
     exit_bits = 32'd0;
-    exit_bits[RING_TAKEN] = exit_control && (!exit_release || release_allowed);
-    exit_bits[RING_REFUSED] = exit_release && !release_allowed;
+    exit_bits[RING_TAKEN] = exit_control && !control_expire && (!exit_release || release_allowed);
+    exit_bits[RING_REFUSED] = control_expire || (exit_release && !release_allowed);
   end
 
   always_ff @(posedge ring_clk) begin
