@@ -873,12 +873,13 @@ Lane
 ~~~~
 
 The lane is a 2:1 rectangle at 58% utilization with all its ports on one long
-edge. Its outline was derived from the first synthesis run, whose cells took
-4,128 um2, as a 2:1 rectangle of 4,128 / 0.58 um2 with the height a whole number
-of 0.54 um row pairs and the width a multiple of 0.432 um. This gives
-120.960 x 60.480 um, which is kept fixed. The current RTL synthesizes to
-4,226 um2 of cells (59.35% utilization), and the lane placement run of
-2026-12-25 fills 68.5% with scan flops, buffers and taps in.
+edge. Its outline is derived from the frozen netlist, whose cells take
+4,226.1 um2. The core is the die less 0.54 um on every side, the height is a
+whole number of 0.54 um row pairs and the width a multiple of 0.432 um, so that
+mirrored lanes stay on the site and M5 track grids. Of the outlines on that grid
+within 1% of 2:1, the one nearest 58% is 122.688 x 61.020 um (die 7,486.4 um2,
+core 121.608 x 59.940 um, 7,289.2 um2), which holds the synthesized cells at
+57.98%. Scan flops, buffers and taps bring the placed utilization to 67.0%.
 
 The 306 signal pins lie on M5 along the south edge and the supply pins on M6.
 Signals route on M2 to M6 and clocks on M4 to M6. The pipeline runs west to

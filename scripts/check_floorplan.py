@@ -7,7 +7,7 @@ from lane_def import CheckError, fail, main_guard, read_cells, read_def, read_tc
 
 UTILIZATION_PCT = 58.0
 # the outline is frozen from the first synthesis; later RTL may move the figure this far
-UTILIZATION_TOLERANCE_PCT = 1.5
+UTILIZATION_TOLERANCE_PCT = 0.5
 ASPECT = 2.0
 TOP_LAYER = "M6"
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]

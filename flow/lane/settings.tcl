@@ -2,9 +2,9 @@
 set utilization 0.58
 set aspect 2.0
 set core_margin 0.54
-# die {width height} in um, derived from the first synthesis of the lane (4128.3 um2 of cells);
+# die {width height} in um, derived from the frozen netlist (4226.1 um2 of cells, 57.98%);
 # with the outline empty, the floorplan derives it anew from the netlist
-set outline {120.960 60.480}
+set outline {122.688 61.020}
 # lane width in whole sites and M5 tracks, height in pairs of rows, so that mirrored lanes stay on grid
 set width_grid 0.432
 set height_grid 0.54
