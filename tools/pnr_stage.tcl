@@ -6,4 +6,5 @@ if {[info exists ::env(PNR_NOTES)]} {
     }
 }
 check_run $::env(PNR_CHECKS)
+source [file join [file dirname [info script]] pnr_procs.tcl]
 source $::env(PNR_SCRIPT)
