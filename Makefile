@@ -21,7 +21,7 @@ export TOOL_THREADS PLATFORM_DIR LANE_DIR LANE_SDC LANE_RTL
 # a stage is redone when the content of its inputs changes, whatever the file dates say
 hash = $(firstword $(shell { cat $(1); echo '$(2)'; } | sha256sum))
 SYNTH_KEY := $(call hash,$(LANE_RTL) tools/synth_lane.tcl $(LANE_SDC),$(TOOL_VERSIONS))
-FLOORPLAN_KEY := $(call hash,tools/tools.mk tools/pnr_stage.tcl flow/common/libraries.tcl flow/lane/settings.tcl flow/lane/floorplan.tcl flow/lane/pins.tcl flow/lane/pdn.tcl,$(SYNTH_KEY))
+FLOORPLAN_KEY := $(call hash,tools/tools.mk tools/pnr_stage.tcl tools/pnr_procs.tcl flow/common/libraries.tcl flow/lane/settings.tcl flow/lane/floorplan.tcl flow/lane/pins.tcl flow/lane/pdn.tcl,$(SYNTH_KEY))
 SCAN_KEY := $(call hash,flow/common/scan_swap.tcl,$(FLOORPLAN_KEY))
 SLICES_KEY := $(call hash,flow/lane/slices.tcl,$(SCAN_KEY))
 GLOBAL_KEY := $(call hash,flow/lane/global_place.tcl,$(SLICES_KEY))
@@ -328,6 +328,8 @@ own-checks-bad:
 .PHONY: own-four-state-bad
 own-four-state-bad:
 	$(call own_four_state,lane_bad,$(FOUR_STATE_CELLS) $(filter-out %/rast_lane.sv,$(LANE_RTL)) $(OWN_BAD)/rtl/rast_lane.sv,rast_lane_xcheck)
+
+include flow/checks/handoff.mk
 
 # sign-off of both levels from this checkout: each level to GDS and views, the sign-off command on
 # the lane and then on the top, which needs the lane's pass on the same layout, the own checks on

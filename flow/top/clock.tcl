@@ -218,7 +218,7 @@ detailed_placement
 create_ndr -name clock_trunk -spacing "M1 *1 M2:M7 *2 M8:Pad *1" -width "M1:M5 *1 M6:M7 $trunk_width M8:Pad *1"
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
-    set_net_routing -layers M6-M7 [get_nets [$net getName]]
+    keep_net_layers M6-M7 [get_nets [$net getName]]
 }
 foreach net [concat $trunk_nets $tap_nets] {
     foreach iterm [$net getITerms] {

@@ -2,6 +2,7 @@ source flow/top/settings.tcl
 source flow/top/libraries.tcl
 set out $::env(TOP_DIR)
 read_db $out/5_stitch.odb
+repair_to_limits
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
 source flow/top/layers.tcl

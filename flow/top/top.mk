@@ -13,7 +13,7 @@ export TOP_DIR TOP_SDC TOP_RTL LANE_LEF LANE_LIB
 
 # stage keys
 TOP_SYNTH_KEY := $(call hash,$(TOP_RTL) tools/synth_top.tcl $(TOP_SDC),$(TOOL_VERSIONS) $(VIEW_KEY))
-TOP_FLOORPLAN_KEY := $(call hash,tools/tools.mk tools/top_route.mk tools/pnr_stage.tcl flow/common/libraries.tcl flow/top/libraries.tcl \
+TOP_FLOORPLAN_KEY := $(call hash,tools/tools.mk tools/top_route.mk tools/pnr_stage.tcl tools/pnr_procs.tcl flow/common/libraries.tcl flow/top/libraries.tcl \
 	flow/top/settings.tcl flow/top/floorplan.tcl flow/top/macros.tcl flow/top/pins.tcl flow/top/power.tcl,$(TOP_SYNTH_KEY) $(ABSTRACT_KEY))
 TOP_SCAN_KEY := $(call hash,flow/common/scan_swap.tcl,$(TOP_FLOORPLAN_KEY))
 TOP_GLOBAL_KEY := $(call hash,flow/top/layers.tcl flow/top/queries.tcl flow/top/global_place.tcl,$(TOP_SCAN_KEY))
