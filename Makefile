@@ -336,6 +336,9 @@ include flow/checks/handoff.mk
 # the final layouts and sign-off's parasitics, and the hand-off views; every step runs, and the
 # target fails if any step failed
 SIGNOFF_THREADS := 8
+# a run that changes the layout records its figures in runs/signoff.csv, which is then committed;
+# SIGNOFF_RECORD= checks them against the committed file instead
+SIGNOFF_RECORD := --record
 
 .PHONY: signoff
 signoff:
@@ -343,9 +346,9 @@ signoff:
 	step() { name=$$1; shift; echo "== $$name"; start=$$(date +%s); \
 		"$$@" || failed="$$failed $$name"; echo "== $$name $$(( $$(date +%s) - start )) s"; }; \
 	step lane_layout $(MAKE) --no-print-directory gds-lane views-lane; \
-	step lane_signoff signoff run signoff/rast_lane.toml -j $(SIGNOFF_THREADS) --out $(LANE_SIGNOFF); \
+	step lane_signoff signoff run signoff/rast_lane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(LANE_SIGNOFF); \
 	step top_layout $(MAKE) --no-print-directory gds-top views-top; \
-	step top_signoff signoff run signoff/rast_top.toml -j $(SIGNOFF_THREADS) --out $(TOP_SIGNOFF); \
+	step top_signoff signoff run signoff/rast_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(TOP_SIGNOFF); \
 	step own_checks $(MAKE) --no-print-directory signoff-own; \
 	step handoff $(MAKE) --no-print-directory handoff; \
 	[ -z "$$failed" ] || { echo "make signoff failed:$$failed"; exit 1; }; echo "make signoff: pass"

@@ -899,8 +899,8 @@ band and returns to it, each column holds one lane pair, and each top core
 chain takes four neighbouring lanes. The top's cells stand only in the band.
 The top routes signals on M2 to M7 and clocks on M4 to M7, but M7 over the
 lanes has no routing capacity, so top signals keep to the band and the channels
-and none crosses a lane. The figures below are from the top placement run of
-2026-12-25 (``make place-top``).
+and none crosses a lane. The figures below are from the floorplan of the
+release layout (``make floorplan-top``).
 
 .. list-table::
    :header-rows: 1
@@ -909,13 +909,13 @@ and none crosses a lane. The figures below are from the top placement run of
    * - Figure
      - Value
    * - die
-     - 1032.480 x 225.720 um
+     - 1046.304 x 226.800 um (237,301.7 um2)
    * - band
-     - y from 64.80 to 160.92 um
+     - y from 65.34 to 161.46 um
    * - lane pitch
-     - 128.976 um, with 8.016 um channels
+     - 130.704 um, with 8.016 um channels
    * - north lane row (R0)
-     - lower edge at y 162.92 um
+     - lower edge at y 163.46 um
    * - south lane row (MX)
      - lower edge at y 2.32 um
 
@@ -925,7 +925,7 @@ root at the middle, the accumulator macros and the collector beside it, the
 compositor and the two color-buffer macros east of the middle, and the pixel
 output at the east edge. Macros keep R0 or MY so that their M4 pins stay on
 track, with the pins facing the logic that uses them. The 256x128 macros stand
-with their lower edge at y 70.896 um, and the two accumulators are stacked at
+with their lower edge at y 71.424 um, and the two accumulators are stacked at
 the middle of the band.
 
 .. list-table::
@@ -1069,6 +1069,13 @@ lane's own tree delay, so that the lane flops and the band's flops see the
 clock together. The measured figures are listed in the README with the runs
 that gave them.
 
+The lane outline of 122.688 um puts the farthest column's clock pins
+7 x 1.728 = 12.1 um further east than the earlier 120.960 um lane did, which
+adds about 3 ps of trunk at 27 ps per 100 um. The budget at SS is then the trunk
+to the farthest lane clock pin, 303 ps in the layout's own report, plus the
+lane's own tree, 168 ps, so 471 ps at the latest lane flop, and 481 ps at the
+latest memory clock pin, against 595 ps.
+
 
 Power
 -----
@@ -1099,8 +1106,8 @@ a few tenths of a percent.
      - 1.6 um straps at a 12.5 um pitch
    * - bumps
      - assumed 16 um square on a 25 um checkerboard of VDD and VSS, so 50 um
-       between bumps of one rail, 369 bumps over the die. They are given to
-       sign-off as 1,107 source points on M9, three on the strap under each
+       between bumps of one rail, 378 bumps over the die. They are given to
+       sign-off as 1,134 source points on M9, three on the strap under each
        bump
 
 .. list-table::
@@ -1124,7 +1131,7 @@ a few tenths of a percent.
      - all cells
    * - total
      - about 215 mW
-     - about 0.9 W/mm2 over the 1032.480 x 225.720 um die
+     - about 0.9 W/mm2 over the 1046.304 x 226.800 um die
 
 Counting the clock and logic power (162 mW) in the two lane rows of
 1032.480 x 60.48 um gives about 1.3 W/mm2 there. The four segment-list macros
@@ -1222,7 +1229,7 @@ Budgets
      - 17,000 own cells planned, ceiling 34,000
      - own count, sign-off size
    * - insertion delay
-     - at most 595 ps, both clocks, every corner (plan 557 ps)
+     - at most 595 ps, both clocks, every corner (plan 471 ps at a lane flop)
      - flat insertion script
    * - skew
      - 100 ps block-wide, 80 ps within a lane (plan 60 and 30 ps)
@@ -1248,12 +1255,48 @@ The ceilings are twice each level's estimate, because synthesis settings alone
 move the count by half. The planned sizes are held by the project's own count
 and by the lane-count rule.
 
+Repair holds slew to the library's 320 ps and each pin's load to its library
+limit at SS, and sets no fanout limit of its own. How far one buffer drives a
+wire within the slew limit decides how many repeaters a long net needs. The
+reach at SS, from the kit's layer resistance and capacitance, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Layer
+     - Resistance (ohm/um)
+     - BUFx4f SLVT (um)
+     - BUFx8 LVT (um)
+   * - M2
+     - 46.2
+     - 120
+     - 153
+   * - M4
+     - 20.3
+     - 184
+     - 228
+   * - M6
+     - 11.9
+     - 254
+     - 314
+
+The band's long nets run 250 to 500 um, so a broadcast bit needs one or two
+repeaters a hop on M4 and M6 and three or four on M2. Repair's own wire-length
+limit is 320 um, the reach of its strongest usual buffer, which these figures
+cover. A fixed limit of 200 um and a layer range of M5 to M7 for every net of
+60 um or more were tried and lengthened the paths without saving buffers (run
+top-buffers).
+
 The sizes count the synthesized netlist, which holds no buffers. The routed top
-holds about 50,000 logic cells: the 20,504 of synthesis with its flops swapped
-for scan flops, and about 29,000 buffers that the layout adds. Of these, about
-16,500 come from setup repair along the band, where the broadcast and the
-coverage return run up to 450 um, 8,200 from slew repair, 2,600 from hold
-repair (the memories alone need about 50 ps of hold at each input) and 1,000
-from the wire-length limit. The lane's routed netlist holds 32,302 cells
-against the 28,971 of synthesis, most of the difference in its clock tree and
-repair buffers.
+holds about 32,000 logic cells: the 20,447 of synthesis with its flops swapped
+for scan flops, and about 11,700 buffers and inverters that the layout adds. The
+largest shares are the broadcast (3,800, mostly from the half registers to the
+lane-pair registers, which run up to 500 um), hold repair (2,900, mostly at the
+memories, which need about 50 ps of hold at each input, and at ``seg_data``)
+and the ring links between lanes (870). Repair works to the design's limits of
+slew, load, fanout and timing alone: the router's own repair against crosstalk,
+which no limit asks for, held the nets into the lanes near 71 ps of slew and
+had put about 17,000 further buffers into the band (run top-buffers). The
+lane's routed netlist holds about 32,000 cells against the 28,971 of synthesis,
+most of the difference in its clock tree and repair buffers.

@@ -111,7 +111,7 @@ $(TOP_DIR)/.sdc_%.$(TOP_HANDOFF_SDC_KEY): $(TOP_DIR)/.final.$(TOP_FINAL_KEY)
 		DESIGN_SPEF=$(TOP_DIR)/final.spef HANDOFF_MODE=$* DESIGN_OUT=$(TOP_DIR)/views/rast_top.$*.sdc \
 		$(call top_pnr_stage,sdc_$*,flow/common/handoff_sdc.tcl))
 
-.PHONY: synth-top floorplan-top place-top picture-top picture-final-top check-top views-top handoff clock-top repair-top groute-top route-top final-top gds-top clean-top
+.PHONY: synth-top floorplan-top place-top picture-top picture-final-top check-top views-top buffers-top handoff clock-top repair-top groute-top route-top final-top gds-top clean-top
 
 synth-top: $(TOP_DIR)/.synth.$(TOP_SYNTH_KEY)
 
@@ -167,6 +167,14 @@ picture-final-top: $(TOP_DIR)/.final.$(TOP_FINAL_KEY)
 views-top: $(foreach corner,ss tt ff,$(TOP_DIR)/.view_$(corner).$(TOP_VIEW_KEY)) $(TOP_DIR)/.abstract.$(TOP_ABSTRACT_KEY) \
 	$(foreach mode,func shift,$(TOP_DIR)/.sdc_$(mode).$(TOP_HANDOFF_SDC_KEY))
 	@ls $(TOP_DIR)/views/rast_top.func.sdc $(TOP_DIR)/views/rast_top.shift.sdc $(TOP_DIR)/rast_top.lef $(foreach corner,ss tt ff,$(TOP_DIR)/rast_top_$(corner).lib)
+
+# the buffers and inverters that the layout added, by stage of origin, kind and net class
+buffers-top: $(TOP_DIR)/.final.$(TOP_FINAL_KEY)
+	@mkdir -p $(TOP_DIR)/buffers
+	BUFFERS_DB=$(TOP_DIR)/10_route.odb BUFFERS_NETLIST=$(TOP_DIR)/synth.v BUFFERS_OUT=$(TOP_DIR)/buffers/routed \
+		$(PNR) -threads $(TOOL_THREADS) -no_init -no_splash -exit flow/checks/buffers.tcl > $(TOP_DIR)/logs/buffers.log 2>&1 \
+		|| { tail -n 20 $(TOP_DIR)/logs/buffers.log; exit 1; }
+	$(PYTHON) scripts/buffer_classes.py routed=$(TOP_DIR)/buffers/routed --out $(TOP_DIR)/buffers/tables.txt
 
 # what chip integration takes, for both levels: layout, abstract, netlist, parasitics, a timing
 # view a corner and the constraints of both modes
