@@ -38,7 +38,9 @@
       "+test=ring",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_handshake"
+      "+test=reset_handshake",
+      "+test=profile_timing",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

@@ -75,6 +75,7 @@
       "+test=reset_ring",
       "+test=reset_min +seed=1",
       "+test=ring",
+      "+test=ring_align +seed=3",
       "+test=workload_capsule",
       "+test=workload_quad"
     ]

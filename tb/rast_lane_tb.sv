@@ -25,6 +25,12 @@ module rast_lane_tb;
   localparam real WATCHDOG_NS = 200000.0;
   localparam int MAX_ERRORS = 10;
 
+  // profile register timing: the r2 stage selects segment j, and a write needs two synchronizer edges and one more
+  localparam int SELECT_STAGE = 26;
+  localparam int WRITE_EDGES = 2;
+  localparam int TIMED_REQUESTS = 80;
+  localparam int TIMED_DELTA = 256;
+
   real period_ns = 0.8889;
   string test_name = "random_a";
   string case_name = "";
@@ -47,6 +53,8 @@ module rast_lane_tb;
   logic ring_out_valid;
   logic [31:0] ring_out_data;
   logic [2:0] scan_out;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
 
   rast_lane dut (
     .clk(clk),
@@ -64,8 +72,8 @@ module rast_lane_tb;
     .ring_in_data(ring_in_data),
     .ring_out_valid(ring_out_valid),
     .ring_out_data(ring_out_data),
-    .scan_en(1'b0),
-    .test_mode(1'b0),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
     .scan_in(3'b000),
     .scan_out(scan_out)
   );
@@ -94,6 +102,12 @@ module rast_lane_tb;
   // results
   int pending_cov [int];
   int pending_request [int];
+  int pending_new [int];
+  int pending_issue [int];
+  realtime request_time = 0.0;
+  bit request_watch = 1'b0;
+  int first_sample = -1;
+  bit new_seen = 1'b0;
   bit quad_issued [int];
   int phase_base = 0;
   bit checking = 1'b0;
@@ -169,11 +183,38 @@ module rast_lane_tb;
     case_name = name;
   endtask
 
+  // first clk edge that can sample a ring request raised at request_time
+  always @(posedge clk) begin
+    if (request_watch && first_sample < 0 && $realtime >= request_time - 0.001) first_sample = cycle + 1;
+  end
+
+  // A request around a profile write reads the old or the new value, and the old one while the
+  // register cannot yet have been written.
+  function automatic void check_timed();
+    int issue = pending_issue[cycle];
+    bit must_be_old = first_sample < 0 || issue + SELECT_STAGE <= first_sample + WRITE_EDGES;
+    if (cov_valid !== 1'b1) begin
+      fail($sformatf("timed request at cycle %0d: no result", issue));
+    end else if (cov === pending_cov[cycle][7:0]) begin
+      if (new_seen) fail($sformatf("timed request at cycle %0d: old value after the new one", issue));
+    end else if (cov === pending_new[cycle][7:0]) begin
+      if (must_be_old) fail($sformatf("timed request at cycle %0d: new value %0d cycles before the write can land (first sample at %0d)",
+                                      issue, first_sample + WRITE_EDGES - issue - SELECT_STAGE + 1, first_sample));
+      new_seen = 1'b1;
+    end else begin
+      fail($sformatf("timed request at cycle %0d: cov %0d, expected %0d or %0d", issue, cov, pending_cov[cycle], pending_new[cycle]));
+    end
+    pending_new.delete(cycle);
+    pending_issue.delete(cycle);
+  endfunction
+
   // result checker
   always @(negedge clk) begin
     if (checking) begin
       if (pending_cov.exists(cycle)) begin
-        if (cov_valid !== 1'b1) begin
+        if (pending_new.exists(cycle)) begin
+          check_timed();
+        end else if (cov_valid !== 1'b1) begin
           fail($sformatf("%s request %0d: no result", case_name, pending_request[cycle]));
         end else if (cov !== pending_cov[cycle][7:0]) begin
           fail($sformatf("%s request %0d: cov %0d, expected %0d", case_name, pending_request[cycle], cov, pending_cov[cycle]));
@@ -644,6 +685,201 @@ module rast_lane_tb;
     run_requests(0, request_count, 0, -1);
   endtask
 
+  // crafted profile: request j has offset 0 and a half-width that puts it TIMED_DELTA into segment j
+  logic signed [15:0] timed_breakpoint [16];
+  logic signed [15:0] timed_slope [16];
+  logic [15:0] timed_value [16];
+
+  function automatic int timed_cov(input int segment);
+    longint level = longint'(timed_value[segment]) + ((longint'(timed_slope[segment]) * TIMED_DELTA) >>> 6);
+    longint rounded = (level + 128) >>> 8;
+    return rounded < 0 ? 0 : rounded > 255 ? 255 : int'(rounded);
+  endfunction
+
+  function automatic logic [31:0] timed_word(input int address);
+    int segment = address / 2;
+    if (address % 2 == 0) return {timed_slope[segment], timed_breakpoint[segment]};
+    return {16'h0000, timed_value[segment]};
+  endfunction
+
+  function automatic logic [212:0] timed_request(input int segment, input int column, input int row);
+    logic [212:0] data = '0;
+    data[79:64] = 16'((4 * column + int'(lane_x)) * 32 + 16);
+    data[95:80] = 16'((4 * row + int'(lane_y)) * 32 + 16);
+    data[205:190] = 16'(-(int'(timed_breakpoint[segment]) + TIMED_DELTA));
+    data[209:206] = 4'(column);
+    data[212:210] = 3'(row);
+    return data;
+  endfunction
+
+  task automatic drive_crafted(input logic [212:0] data, input int expected_cov);
+    int due = cycle + CAPSULE_LATENCY;
+    eval_valid = 1'b1;
+    eval_quad = 1'b0;
+    eval_data = data;
+    pending_cov[due] = expected_cov;
+    pending_request[due] = -1;
+  endtask
+
+  task automatic drive_timed(input logic [212:0] data, input int old_cov, input int new_cov);
+    int due = cycle + CAPSULE_LATENCY;
+    drive_crafted(data, old_cov);
+    pending_new[due] = new_cov;
+    pending_issue[due] = cycle;
+  endtask
+
+  task automatic check_timed_profile();
+    for (int segment = 0; segment < 16; segment++) begin
+      @(negedge clk);
+      drive_crafted(timed_request(segment, $urandom_range(15), $urandom_range(7)), timed_cov(segment));
+    end
+    @(negedge clk);
+    drive_idle();
+    drain();
+  endtask
+
+  // requests every cycle while one profile register is written
+  task automatic timed_write(input int address);
+    int segment = address / 2;
+    int old_cov;
+    int new_cov;
+    logic [212:0] data;
+    logic [31:0] header;
+    logic [31:0] value;
+    logic [2:0] status;
+    int lead;
+    data = timed_request(segment, $urandom_range(15), $urandom_range(7));
+    old_cov = timed_cov(segment);
+    if (address % 2 == 0) timed_slope[segment] += 16'sh1000;
+    else timed_value[segment] += 16'h3000;
+    new_cov = timed_cov(segment);
+    header = ring_header(1, $urandom_range(1) ? NODE_ALL : own_index(), address, 0);
+    value = timed_word(address);
+    wait_idle();
+    drain();
+    first_sample = -1;
+    new_seen = 1'b0;
+    request_watch = 1'b0;
+    lead = $urandom_range(7, 4);
+    fork
+      begin
+        repeat ($urandom_range(3)) @(negedge clk);
+        for (int n = 0; n < TIMED_REQUESTS; n++) begin
+          @(negedge clk);
+          drive_timed(data, old_cov, new_cov);
+        end
+        @(negedge clk);
+        drive_idle();
+      end
+      begin
+        ring_idle(lead);
+        ring_word(header);
+        ring_word(value);
+
+        // the data word is at the pin register after the next edge, so the ring side can raise its request one edge later
+        request_time = $realtime + 1.5 * RING_PERIOD_NS;
+        request_watch = 1'b1;
+        ring_idle(1);
+        ring_answer(header, value, status);
+        expect_status(status, 3'b001, $sformatf("timed write of address %0d", address));
+      end
+    join
+    drain();
+    request_watch = 1'b0;
+
+    // once the handshake has closed only the new value is used
+    wait_idle();
+    @(negedge clk);
+    drive_crafted(data, new_cov);
+    @(negedge clk);
+    drive_idle();
+    drain();
+  endtask
+
+  task automatic run_profile_timing();
+    set_strap(4'($urandom_range(15)));
+    for (int segment = 0; segment < 16; segment++) begin
+      timed_breakpoint[segment] = 16'(-1024 - 2048 * (15 - segment));
+      timed_slope[segment] = 16'(16 * (segment + 1));
+      timed_value[segment] = 16'(2048 * (segment + 2));
+    end
+    for (int address = 0; address < PROFILE_WORDS; address++) write_register(own_index(), address, timed_word(address));
+    wait_idle();
+    check_timed_profile();
+    for (int address = 0; address < PROFILE_WORDS; address++) timed_write(address);
+    check_timed_profile();
+  endtask
+
+  // ring reset with idle inputs; whatever leaves the lane meanwhile is dropped
+  task automatic quiet_ring_reset();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_in_valid = 1'b0;
+    repeat (RING_RESET_CYCLES) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge ring_clk);
+    #0.1;
+    ring_words.delete();
+  endtask
+
+  // test_mode holds the crossed resets inactive: the ring node takes a write during a core reset, and the
+  // core side ignores a ring reset
+  task automatic run_test_mode();
+    logic [2:0] status;
+    logic [31:0] header;
+    int address = 9;
+    start_case("random_a");
+    run_requests(0, request_count / 4, 10, -1);
+
+    // spoilt in func mode, rewritten during a core reset in test_mode
+    write_register(own_index(), address, ~profile[address][31:0]);
+    wait_idle();
+    drain();
+    @(negedge clk);
+    test_mode = 1'b1;
+    fork
+      core_reset(80, 1'b0);
+      begin
+        repeat (5) @(negedge ring_clk);
+        ring_transfer(ring_header(1, own_index(), address, 0), profile[address][31:0], 0, status);
+        expect_status(status, 3'b001, "write during a core reset in test_mode");
+      end
+    join
+    wait_idle();
+    run_requests(request_count / 4, request_count / 2, 10, -1);
+
+    // ring reset with the handshake of a spoiling write open, then the value rewritten
+    for (int delay = 0; delay < 4; delay++) begin
+      address = 3 + 7 * delay;
+      header = ring_header(1, own_index(), address, 0);
+      wait_idle();
+      @(negedge ring_clk);
+      ring_drive(header);
+      ring_word(~profile[address][31:0]);
+      ring_idle(delay);
+      quiet_ring_reset();
+      wait_idle();
+      write_register(own_index(), address, profile[address][31:0]);
+    end
+    wait_idle();
+    run_requests(request_count / 2, 3 * request_count / 4, 10, -1);
+
+    // the same core reset in func mode refuses the write
+    @(negedge clk);
+    test_mode = 1'b0;
+    address = 20;
+    fork
+      core_reset(80, 1'b0);
+      begin
+        repeat (5) @(negedge ring_clk);
+        ring_transfer(ring_header(1, own_index(), address, 0), ~profile[address][31:0], 0, status);
+        expect_status(status, 3'b010, "write during a core reset in func mode");
+      end
+    join
+    wait_idle();
+    run_requests(3 * request_count / 4, request_count, 10, -1);
+  endtask
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
@@ -664,6 +900,8 @@ module rast_lane_tb;
       "reset_core": run_reset_core();
       "reset_ring": run_reset_ring();
       "reset_handshake": run_reset_handshake();
+      "profile_timing": run_profile_timing();
+      "test_mode": run_test_mode();
       default: fail({"unknown test ", test_name});
     endcase
 

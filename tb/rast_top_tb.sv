@@ -26,6 +26,11 @@ module rast_top_tb;
   localparam int RING_WRITE_GAP = 10;
   localparam int RETRY_LIMIT = 40;
 
+  // a CONTROL data word may trail its header by at most this many idle ring cycles
+  localparam int CONTROL_GAP_LIMIT = 31;
+  localparam int LONG_GAP = 300;
+  localparam int ALIGN_EDGES = 8;
+
   // CLEAR_COLOR writes through a fill, the last posted well inside its 256 cycles
   localparam int FILL_WRITES = 6;
   localparam int FILL_WRITE_GAP = 6;
@@ -87,6 +92,13 @@ module rast_top_tb;
   logic pix_ready = 1'b0;
   logic [127:0] pix_data;
   logic pix_last;
+
+  // test_mode holds both reset synchronizers inactive, so the bench then treats the reset pins as idle
+  logic core_reset_n_seen;
+  logic ring_reset_n_seen;
+
+  assign core_reset_n_seen = rst_n || test_mode;
+  assign ring_reset_n_seen = ring_rst_n || test_mode;
 
   rast_top dut (
     .clk(clk),
@@ -189,6 +201,7 @@ module rast_top_tb;
   logic waiting_last = 1'b0;
 
   logic [31:0] ring_tx [$];
+  int ring_tx_wait [$];
   longint ring_sent_cycles [$];
   ring_packet_t ring_flight [$];
   ring_packet_t ring_answers [$];
@@ -197,6 +210,11 @@ module rast_top_tb;
   bit ring_half = 1'b0;
   logic [31:0] ring_first_word = '0;
   bit ring_send_early = 1'b0;
+  int ring_start_edge = RING_FIRST_EDGE;
+  int ring_drop_edge = 0;
+  logic [31:0] ring_drop_word = '0;
+  bit ring_early_junk = 1'b0;
+  int ring_first_sent_edge = 0;
   bit noise_on = 1'b0;
   bit noise_writes = 1'b0;
   int noise_countdown = 0;
@@ -213,7 +231,7 @@ module rast_top_tb;
   // edges seen by the reset synchronizers
   always @(posedge clk) begin
     last_clk_rise = $realtime;
-    if (!rst_n) begin
+    if (!core_reset_n_seen) begin
       core_low_edges++;
       core_high_edges = 0;
     end else begin
@@ -224,7 +242,7 @@ module rast_top_tb;
 
   always @(posedge ring_clk) begin
     last_ring_rise = $realtime;
-    if (!ring_rst_n) begin
+    if (!ring_reset_n_seen) begin
       ring_low_edges++;
       ring_high_edges = 0;
     end else begin
@@ -285,7 +303,7 @@ module rast_top_tb;
     cycle++;
 
     // reset checks and flush
-    if (!rst_n && core_low_edges >= PORT_RESET_EDGES) begin
+    if (!core_reset_n_seen && core_low_edges >= PORT_RESET_EDGES) begin
       if (seg_ready)
         fail("seg_ready high during core reset");
       if (pix_valid)
@@ -301,9 +319,9 @@ module rast_top_tb;
         core_armed = 1'b1;
       end
     end
-    if (rst_n)
+    if (core_reset_n_seen)
       core_flushed = 1'b0;
-    if (core_armed && rst_n && core_high_edges < FILL_CYCLES && seg_ready)
+    if (core_armed && core_reset_n_seen && core_high_edges < FILL_CYCLES && seg_ready)
       fail("seg_ready high before the clear fill can have ended");
 
     // segment source
@@ -329,7 +347,7 @@ module rast_top_tb;
     seg_drop = 1'b0;
 
     // pixel sink
-    if (pix_waiting && rst_n) begin
+    if (pix_waiting && core_reset_n_seen) begin
       if (!pix_valid)
         fail("pix_valid dropped before its beat was taken");
       else if (pix_data !== waiting_data || pix_last !== waiting_last)
@@ -337,14 +355,14 @@ module rast_top_tb;
     end
     ready = choose_ready();
     pix_ready <= ready;
-    if (core_armed && !(!rst_n && core_low_edges >= PORT_RESET_EDGES) && pix_valid) begin
+    if (core_armed && !(!core_reset_n_seen && core_low_edges >= PORT_RESET_EDGES) && pix_valid) begin
       if (expect_tile.size() == 0)
         fail("pix_valid offered with no tile expected");
       else if (ready)
         check_beat();
     end
     reactive_seen = pix_valid && !ready;
-    pix_waiting = core_armed && rst_n && pix_valid && !ready;
+    pix_waiting = core_armed && core_reset_n_seen && pix_valid && !ready;
     waiting_data = pix_data;
     waiting_last = pix_last;
   end
@@ -390,20 +408,27 @@ module rast_top_tb;
     ring_packet_t sent;
     longint latency;
     ring_cycle++;
-    if (!ring_rst_n) begin
+    if (!ring_reset_n_seen) begin
       if (ring_low_edges >= RING_PORT_RESET_EDGES) begin
         if (ring_out_valid)
           fail("ring_out_valid high during ring reset");
         ring_armed = 1'b1;
       end
       ring_tx.delete();
+      ring_tx_wait.delete();
       ring_sent_cycles.delete();
       ring_flight.delete();
       ring_half = 1'b0;
+      ring_first_sent_edge = 0;
 
-      // junk during the reset
-      ring_in_valid <= 1'($urandom_range(1));
-      ring_in_data <= $urandom();
+      // junk during the reset, or the word for the first edge if the pin rises before the next one
+      if (ring_drop_edge == 1) begin
+        ring_in_valid <= 1'b1;
+        ring_in_data <= ring_drop_word;
+      end else begin
+        ring_in_valid <= 1'($urandom_range(1));
+        ring_in_data <= $urandom();
+      end
     end else begin
       if (ring_armed && ring_out_valid) begin
         if (ring_flight.size() == 0 || ring_sent_cycles.size() == 0) begin
@@ -430,11 +455,24 @@ module rast_top_tb;
         end
       end
 
-      // hold words until the ring takes them
-      if (ring_tx.size() > 0 && (ring_high_edges >= RING_FIRST_EDGE - 1 || ring_send_early)) begin
+      // hold words until the ring takes them; an early word is offered once and never counted
+      if (ring_drop_edge > 0 && ring_high_edges == ring_drop_edge - 1) begin
+        ring_in_valid <= 1'b1;
+        ring_in_data <= ring_drop_word;
+      end else if (ring_tx.size() > 0 && ring_tx_wait[0] > 0 && (ring_high_edges >= ring_start_edge - 1 || ring_send_early)) begin
+        ring_tx_wait[0]--;
+        ring_in_valid <= 1'b0;
+        ring_in_data <= $urandom();
+      end else if (ring_tx.size() > 0 && (ring_high_edges >= ring_start_edge - 1 || ring_send_early)) begin
+        if (ring_first_sent_edge == 0)
+          ring_first_sent_edge = ring_high_edges + 1;
         ring_in_valid <= 1'b1;
         ring_in_data <= ring_tx.pop_front();
+        void'(ring_tx_wait.pop_front());
         ring_sent_cycles.push_back(ring_cycle);
+      end else if (ring_early_junk && ring_high_edges < RING_FIRST_EDGE - 1) begin
+        ring_in_valid <= 1'($urandom_range(1));
+        ring_in_data <= $urandom();
       end else begin
         ring_in_valid <= 1'b0;
         ring_in_data <= $urandom();
@@ -556,23 +594,31 @@ module rast_top_tb;
     end
   endtask
 
-  // register ring
-  task automatic ring_post(input bit write, input int node, input int address, input logic [31:0] data,
-                           input bit untaken, output logic [31:0] id);
+  // register ring; gap is the number of idle ring cycles between header and data
+  task automatic ring_post_gap(input bit write, input int node, input int address, input logic [31:0] data,
+                               input bit untaken, input int gap, output logic [31:0] id);
     logic [31:0] header;
     header = {write, 2'b00, 5'(node), 8'(address), 16'h0000};
     id = ring_next_id;
     ring_next_id++;
     ring_flight.push_back('{id: id, header: header, data: data, untaken: untaken});
     ring_tx.push_back(header);
+    ring_tx_wait.push_back(0);
     ring_tx.push_back(data);
+    ring_tx_wait.push_back(gap);
   endtask
 
-  task automatic ring_wait(input logic [31:0] id, output logic [31:0] header, output logic [31:0] data);
+  task automatic ring_post(input bit write, input int node, input int address, input logic [31:0] data,
+                           input bit untaken, output logic [31:0] id);
+    ring_post_gap(write, node, address, data, untaken, 0, id);
+  endtask
+
+  task automatic ring_wait(input logic [31:0] id, output logic [31:0] header, output logic [31:0] data,
+                           input int extra_cycles = 0);
     ring_packet_t answer;
     header = '0;
     data = '0;
-    for (int waited = 0; waited <= RING_ANSWER_CYCLES; waited++) begin
+    for (int waited = 0; waited <= RING_ANSWER_CYCLES + extra_cycles; waited++) begin
       while (ring_answers.size() > 0) begin
         answer = ring_answers.pop_front();
         if (answer.id == id) begin
@@ -584,6 +630,32 @@ module rast_top_tb;
       @(negedge ring_clk);
     end
     fail($sformatf("time-out waiting for the ring answer to packet %0d", id));
+  endtask
+
+  // exact status bits of an answer
+  task automatic ring_check(input logic [31:0] id, input logic [3:0] bits, input string what,
+                            output logic [31:0] data, input int extra_cycles = 0);
+    logic [31:0] header;
+    ring_wait(id, header, data, extra_cycles);
+    if (header[3:0] !== bits)
+      fail($sformatf("%s answered %h, status bits %b expected", what, header, bits));
+  endtask
+
+  task automatic ring_check_read(input int node, input int address, input logic [31:0] expected, input string what);
+    logic [31:0] id;
+    logic [31:0] data;
+    ring_post(1'b0, node, address, $urandom(), 1'b0, id);
+    ring_check(id, 4'b0001, what, data);
+    if (node == NODE_TOP && data !== expected)
+      fail($sformatf("%s reads %h, %h expected", what, data, expected));
+  endtask
+
+  task automatic ring_check_write(input int node, input int address, input logic [31:0] value, input logic [3:0] bits,
+                                  input string what);
+    logic [31:0] id;
+    logic [31:0] data;
+    ring_post(1'b1, node, address, value, !bits[TAKEN], id);
+    ring_check(id, bits, what, data);
   endtask
 
   task automatic ring_write(input int node, input int address, input logic [31:0] data, output logic [31:0] header);
@@ -693,7 +765,7 @@ module rast_top_tb;
     int choice;
     forever begin
       @(negedge ring_clk);
-      if (noise_on && ring_rst_n && ring_armed) begin
+      if (noise_on && ring_reset_n_seen && ring_armed) begin
         if (noise_countdown > 0) begin
           noise_countdown--;
         end else begin
@@ -1115,6 +1187,8 @@ module rast_top_tb;
       cut_transfers(1, step);
     for (int step = 0; step < SWEEP_RING_STEPS; step++)
       cut_transfers(2, step);
+
+    run_test_mode_resets();
   endtask
 
   task automatic run_ring(input string long_name, input string name);
@@ -1314,6 +1388,305 @@ module rast_top_tb;
     release_hold();
     send_case();
     wait_idle(limit);
+
+    run_control_gaps();
+  endtask
+
+  // ring reset alignment: one word offered at ring edge n after the release, from a random start
+  task automatic align_case(input int kind, input int offer_edge);
+    logic [31:0] id;
+    logic [31:0] data;
+    logic [31:0] first_ids [5];
+    logic [31:0] drop_words [5];
+    int profile_address;
+    string label;
+    label = $sformatf("%s reset, word at edge %0d", kind == 0 ? "ring" : "both", offer_edge);
+    drop_words = '{{1'b1, 2'b00, 5'(NODE_TOP), 8'(TOP_CONTROL), 16'h0000},
+                   {1'b1, 2'b00, 5'(NODE_ALL), 8'(INSIDE_ADDRESS), 16'h0000},
+                   {1'b0, 2'b00, 5'(NODE_TOP), 8'(TOP_STATUS), 16'h0000},
+                   {1'b1, 2'b00, 5'(NODE_TOP), 8'(TOP_CLEAR), 16'h0000},
+                   $urandom()};
+
+    // random start
+    seg_gap_percent = $urandom_range(50);
+    ready_mode = READY_RANDOM;
+    ready_percent = $urandom_range(90, 20);
+    noise_on = 1'b1;
+    noise_writes = 1'b1;
+    repeat ($urandom_range(2, 1))
+      send_case();
+    wait_clocks($urandom_range(1200, 20));
+    if ($urandom_range(2) == 0) begin
+      // hold set, profile writes of unchanged values in flight
+      noise_writes = 1'b0;
+      wait_ring_clocks(RING_ANSWER_CYCLES / 2);
+      set_hold();
+      wait_stopped();
+      repeat ($urandom_range(6, 1)) begin
+        profile_address = $urandom_range(31);
+        ring_post(1'b1, $urandom_range(1) ? NODE_ALL : $urandom_range(15), profile_address, profile[profile_address],
+                  1'b0, id);
+        wait_ring_clocks($urandom_range(12, 1));
+      end
+    end
+
+    // reset and the offered word
+    ring_start_edge = offer_edge >= RING_FIRST_EDGE ? offer_edge : RING_FIRST_EDGE;
+    ring_drop_edge = offer_edge < RING_FIRST_EDGE ? offer_edge : 0;
+    ring_drop_word = drop_words[(offer_edge + kind) % 5];
+    ring_early_junk = kind == 1;
+    if (kind == 0) begin
+      ring_reset_assert(1'b1);
+      noise_on = 1'b0;
+      ring_reset_release(0, 1'b1);
+    end else begin
+      fork
+        core_reset(0, 1'b1);
+        begin
+          ring_reset_assert(1'b1);
+          noise_on = 1'b0;
+          ring_reset_release(0, 1'b1);
+        end
+      join
+    end
+    seg_gap_percent = 0;
+    ready_mode = READY_HIGH;
+
+    // first packets back to back, the first header at edge n or at the sixth edge
+    ring_post(1'b0, NODE_TOP, TOP_CONTROL, $urandom(), 1'b0, first_ids[0]);
+    ring_post(1'b0, NODE_TOP, TOP_CLEAR, $urandom(), 1'b0, first_ids[1]);
+    ring_post(1'b0, NODE_TOP, TOP_STATUS, $urandom(), 1'b0, first_ids[2]);
+    ring_post(1'b0, offer_edge % 16, INSIDE_ADDRESS, $urandom(), 1'b0, first_ids[3]);
+    ring_post(1'b1, 20 + offer_edge, INSIDE_ADDRESS, $urandom(), 1'b1, first_ids[4]);
+    ring_check(first_ids[0], 4'b0001, {label, ": CONTROL read"}, data);
+    if (data !== 32'd0)
+      fail($sformatf("%s: CONTROL reads %h", label, data));
+    if (ring_first_sent_edge != ring_start_edge)
+      fail($sformatf("%s: first header sent at edge %0d", label, ring_first_sent_edge));
+    ring_check(first_ids[1], 4'b0001, {label, ": CLEAR_COLOR read"}, data);
+    if (data !== 32'd0)
+      fail($sformatf("%s: CLEAR_COLOR reads %h", label, data));
+    ring_check(first_ids[2], 4'b0001, {label, ": STATUS read"}, data);
+    if (data !== 32'd0)
+      fail($sformatf("%s: STATUS reads %h", label, data));
+    ring_check(first_ids[3], 4'b0001, {label, ": lane read"}, data);
+    ring_check(first_ids[4], 4'b0000, {label, ": write to no node"}, data);
+    ring_start_edge = RING_FIRST_EDGE;
+    ring_drop_edge = 0;
+    ring_early_junk = 1'b0;
+
+    // every node under the hold
+    ring_check_write(NODE_TOP, TOP_CONTROL, 32'd1, 4'b0001, {label, ": hold set"});
+    ring_check_read(NODE_TOP, TOP_CONTROL, 32'd1, {label, ": CONTROL read under the hold"});
+    wait_stopped();
+    ring_check_write(NODE_ALL, INSIDE_ADDRESS, GARBAGE, 4'b0001, {label, ": broadcast write"});
+    for (int lane = 0; lane < 16; lane++)
+      ring_check_write(lane, INSIDE_ADDRESS, profile[INSIDE_ADDRESS], 4'b0001, $sformatf("%s: write to lane %0d", label, lane));
+    ring_check_write(NODE_TOP, TOP_CLEAR, clear_word[0], 4'b0001, {label, ": CLEAR_COLOR write"});
+    ring_check_read(NODE_TOP, TOP_CLEAR, clear_word[0], {label, ": CLEAR_COLOR read"});
+    ring_check_write(NODE_TOP, TOP_CONTROL, 32'd0, 4'b0001, {label, ": hold release"});
+    ring_check_read(NODE_TOP, TOP_CONTROL, 32'd0, {label, ": CONTROL read after the release"});
+    expect_status(STATUS_HOLD, 1'b0, {label, ": hold still set after its release"});
+
+    // rendering with every lane rewritten
+    send_first_tile();
+    wait_idle(20000 + 8 * beat_count);
+  endtask
+
+  task automatic run_ring_align(input string name);
+    load_case(name);
+    setup_case(1'b1);
+    send_first_tile();
+    wait_idle(10000);
+    for (int offer_edge = 1; offer_edge <= ALIGN_EDGES; offer_edge++) begin
+      align_case(0, offer_edge);
+      align_case(1, offer_edge);
+    end
+  endtask
+
+  // one CONTROL write with a gap, with or without packets around it
+  task automatic control_gap(input bit set, input int gap, input bit neighbors, inout bit hold);
+    logic [31:0] before_id;
+    logic [31:0] id;
+    logic [31:0] after_id;
+    logic [31:0] data;
+    logic [3:0] after_bits;
+    bit taken;
+    string label;
+    taken = gap <= CONTROL_GAP_LIMIT;
+    label = $sformatf("%s with %0d idle cycles", set ? "hold set" : "release", gap);
+    if (neighbors)
+      label = {label, " between packets"};
+
+    if (neighbors)
+      ring_post(1'b0, NODE_TOP, TOP_STATUS, $urandom(), 1'b0, before_id);
+    ring_post_gap(1'b1, NODE_TOP, TOP_CONTROL, {31'($urandom()), set}, !taken, gap, id);
+
+    // a lane write right behind is blocked while the hold is clear, stopped is not seen or a release is in flight
+    if (neighbors) begin
+      after_bits = !set && !taken ? 4'b0001 : 4'b1000;
+      ring_post(1'b1, NODE_ALL, INSIDE_ADDRESS, profile[INSIDE_ADDRESS], !after_bits[TAKEN], after_id);
+      ring_check(before_id, 4'b0001, {label, ": STATUS read ahead"}, data);
+      if (data[STATUS_HOLD] !== hold)
+        fail($sformatf("%s: STATUS read ahead of it reads %h", label, data));
+    end
+    ring_check(id, taken ? 4'b0001 : 4'b0010, label, data, gap);
+    if (neighbors)
+      ring_check(after_id, after_bits, {label, ": lane write behind"}, data, gap);
+    if (taken)
+      hold = set;
+    ring_check_read(NODE_TOP, TOP_CONTROL, 32'(hold), {label, ": CONTROL read"});
+    expect_status(STATUS_HOLD, hold, {label, ": hold state"});
+  endtask
+
+  task automatic run_control_gaps();
+    int gaps [6];
+    logic [31:0] id;
+    logic [31:0] second_id;
+    logic [31:0] third_id;
+    logic [31:0] data;
+    bit hold;
+    gaps = '{0, CONTROL_GAP_LIMIT, CONTROL_GAP_LIMIT + 1, CONTROL_GAP_LIMIT + 2, LONG_GAP, 2 * LONG_GAP + 7};
+    expect_status(STATUS_HOLD, 1'b0, "hold set before the gap cases");
+    hold = 1'b0;
+    foreach (gaps[index]) begin
+      for (int neighbors = 0; neighbors < 2; neighbors++) begin
+        // set with the hold clear
+        control_gap(1'b1, gaps[index], neighbors[0], hold);
+        if (!hold) begin
+          // the next CONTROL writes are handled on their own
+          ring_check_write(NODE_TOP, TOP_CONTROL, 32'd0, 4'b0001, "release after a refused hold set");
+          expect_status(STATUS_HOLD, 1'b0, "hold set by a release after a refused hold set");
+          ring_check_write(NODE_TOP, TOP_CONTROL, 32'd1, 4'b0001, "hold set after a refused hold set");
+          hold = 1'b1;
+        end
+        wait_stopped();
+
+        // release under the hold; ahead of a refused one the profile is spoilt, so the lane write behind it shows
+        if (gaps[index] > CONTROL_GAP_LIMIT) begin
+          ring_check_write(NODE_ALL, INSIDE_ADDRESS, GARBAGE, 4'b0001, "profile write ahead of a release");
+          wait_ring_clocks(RING_WRITE_GAP);
+        end
+        control_gap(1'b0, gaps[index], neighbors[0], hold);
+        if (hold) begin
+          // the refused release must not pair with the next CONTROL write
+          ring_check_write(NODE_TOP, TOP_CONTROL, 32'd1, 4'b0001, "hold set after a refused release");
+          expect_status(STATUS_HOLD, 1'b1, "hold cleared by a hold set after a refused release");
+          wait_stopped();
+          ring_check_write(NODE_ALL, INSIDE_ADDRESS, profile[INSIDE_ADDRESS], 4'b0001, "profile write after a refused release");
+          wait_ring_clocks(RING_WRITE_GAP);
+          ring_check_write(NODE_TOP, TOP_CONTROL, 32'd0, 4'b0001, "release sent again");
+          hold = 1'b0;
+          expect_status(STATUS_HOLD, 1'b0, "hold set after the release was sent again");
+        end
+
+        // rendering after the taken release
+        send_first_tile();
+        wait_idle(20000);
+      end
+    end
+
+    // lane and CLEAR_COLOR writes and reads with long gaps
+    set_hold();
+    wait_stopped();
+    ring_check_write(NODE_ALL, INSIDE_ADDRESS, GARBAGE, 4'b0001, "profile write ahead of a long gap");
+    wait_ring_clocks(RING_WRITE_GAP);
+    ring_post_gap(1'b1, NODE_ALL, INSIDE_ADDRESS, profile[INSIDE_ADDRESS], 1'b0, LONG_GAP, id);
+    ring_check(id, 4'b0001, "profile write with a long gap", data, LONG_GAP);
+    wait_ring_clocks(RING_WRITE_GAP);
+    ring_post_gap(1'b1, NODE_TOP, TOP_CLEAR, SECOND_COLOR, 1'b0, LONG_GAP, id);
+    ring_check(id, 4'b0001, "CLEAR_COLOR write with a long gap", data, LONG_GAP);
+    ring_post_gap(1'b0, NODE_TOP, TOP_CLEAR, $urandom(), 1'b0, LONG_GAP, id);
+    ring_check(id, 4'b0001, "CLEAR_COLOR read with a long gap", data, LONG_GAP);
+    if (data !== SECOND_COLOR)
+      fail($sformatf("CLEAR_COLOR reads %h after a write with a long gap", data));
+    ring_post_gap(1'b0, NODE_TOP, TOP_STATUS, $urandom(), 1'b0, LONG_GAP, id);
+    ring_check(id, 4'b0001, "STATUS read with a long gap", data, LONG_GAP);
+    if (data[2:0] !== 3'b101)
+      fail($sformatf("STATUS reads %h under the hold", data));
+
+    // a release with a gap right behind a CLEAR_COLOR write
+    ring_post(1'b1, NODE_TOP, TOP_CLEAR, clear_word[0], 1'b0, id);
+    ring_post_gap(1'b1, NODE_TOP, TOP_CONTROL, 32'd0, 1'b1, CONTROL_GAP_LIMIT + 1, second_id);
+    ring_check(id, 4'b0001, "CLEAR_COLOR write ahead of a release", data);
+    ring_check(second_id, 4'b0010, "release with a gap behind a CLEAR_COLOR write", data, CONTROL_GAP_LIMIT);
+    expect_status(STATUS_HOLD, 1'b1, "hold cleared by a release with a gap");
+    ring_check_read(NODE_TOP, TOP_CLEAR, clear_word[0], "CLEAR_COLOR read after a release with a gap");
+
+    // a release right behind a refused one is handled on its own
+    ring_post_gap(1'b1, NODE_TOP, TOP_CONTROL, 32'd0, 1'b1, LONG_GAP, id);
+    ring_post(1'b1, NODE_TOP, TOP_CONTROL, 32'd0, 1'b0, second_id);
+    ring_check(id, 4'b0010, "release with a long gap ahead of another", data, LONG_GAP);
+    ring_check(second_id, 4'b0001, "release behind a refused one", data, LONG_GAP);
+    expect_status(STATUS_HOLD, 1'b0, "hold set after the second release");
+
+    // hold sets with a release right behind, each handled on its own
+    for (int round = 0; round < 3; round++) begin
+      ring_post_gap(1'b1, NODE_TOP, TOP_CONTROL, 32'd1, 1'b0, round == 1 ? CONTROL_GAP_LIMIT : 0, id);
+      if (round == 2)
+        ring_post(1'b1, NODE_TOP, TOP_CONTROL, 32'd1, 1'b0, third_id);
+      ring_post_gap(1'b1, NODE_TOP, TOP_CONTROL, 32'd0, 1'b0, round == 1 ? CONTROL_GAP_LIMIT : 0, second_id);
+      ring_check(id, 4'b0001, $sformatf("hold set %0d ahead of a release", round), data, CONTROL_GAP_LIMIT);
+      if (round == 2)
+        ring_check(third_id, 4'b0001, "second hold set ahead of a release", data);
+      ring_check(second_id, 4'b0001, $sformatf("release %0d right behind a hold set", round), data, 2 * CONTROL_GAP_LIMIT);
+      expect_status(STATUS_HOLD, 1'b0, $sformatf("hold set after release %0d right behind a hold set", round));
+    end
+    send_first_tile();
+    wait_idle(20000);
+  endtask
+
+  // resets in mid-traffic under test_mode act nowhere
+  task automatic run_test_mode_resets();
+    setup_case(1'b0);
+    @(negedge clk);
+    test_mode = 1'b1;
+    noise_on = 1'b1;
+    noise_writes = 1'b1;
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    send_case();
+    send_case();
+    wait_clocks($urandom_range(400, 100));
+
+    // core reset held over a STATUS read
+    core_reset_assert(1'b1);
+    expect_status(STATUS_RESET, 1'b0, "core reset seen in test_mode");
+    wait_clocks(CORE_RESET_CLOCKS);
+    rst_n = 1'b1;
+    wait_clocks($urandom_range(300, 50));
+
+    // ring reset held over reads and a blocked write
+    ring_reset_assert(1'b1);
+    ring_check_read(NODE_TOP, TOP_CLEAR, clear_word[0], "CLEAR_COLOR read during a ring reset in test_mode");
+    ring_check_read(NODE_TOP, TOP_CONTROL, 32'd0, "CONTROL read during a ring reset in test_mode");
+    ring_check_write(NODE_ALL, INSIDE_ADDRESS, GARBAGE, 4'b1000, "lane write during a ring reset in test_mode");
+    ring_rst_n = 1'b1;
+
+    // both at their minimum lengths
+    wait_clocks($urandom_range(300, 50));
+    fork
+      begin
+        core_reset_assert(1'b1);
+        #(CORE_RESET_RING_PERIODS * RING_PERIOD_NS);
+        rst_n = 1'b1;
+      end
+      begin
+        ring_reset_assert(1'b1);
+        #(RING_RESET_CLOCKS * RING_PERIOD_NS);
+        ring_rst_n = 1'b1;
+      end
+    join
+    wait_idle(30000);
+    noise_stop();
+    ring_check_read(NODE_TOP, TOP_STATUS, 32'd0, "STATUS read after resets in test_mode");
+    ready_mode = READY_HIGH;
+    @(negedge clk);
+    test_mode = 1'b0;
+
+    // back in func mode
+    send_first_tile();
+    wait_idle(10000);
   endtask
 
   task automatic run_workload(input string name);
@@ -1361,6 +1734,8 @@ module rast_top_tb;
       run_reset_min("capsule");
     else if (test == "ring")
       run_ring("workload_capsule", "several_paths");
+    else if (test == "ring_align")
+      run_ring_align("random");
     else if (test == "workload_capsule" || test == "workload_quad")
       run_workload(test);
     else
