@@ -4,13 +4,13 @@ Namaka-RAST design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Findings R1 to R13 were
 fixed in the plan. A second review of the revised plan found S1 to S4, which are
-fixed in the specification. No requirement was eased.
+fixed in the specification. Checks of the built design against the
+specification found T1 to T5. No requirement was eased.
 
 Testbench runs are named by their plusargs, and lane runs are marked as such.
-A row marked covered has passed in the bench run of 2026-12-25
-(``signoff --only bench``), in which all 10 top runs and all 8 lane runs pass.
-Coverage and mutants pass at both levels in the same state of the RTL. A row
-marked open names the run that is still to be made.
+A row marked covered has passed in the release run's sign-off of both levels,
+in which all 12 top runs and all 11 lane runs pass, with coverage and mutants.
+A row marked open names the run that is still to be made.
 
 .. list-table::
    :header-rows: 1
@@ -206,4 +206,62 @@ marked open names the run that is still to be made.
        with the new color. Clear-color writes are refused during any fill.
      - +test=ring and +test=reset_core, in which a clear color written before
        a tile applies to it
+     - covered
+   * - T1
+     - The lane outline, 120.960 x 60.480 um, held the frozen netlist's
+       4,226 um2 of cells at 59.35%, and the floorplan check passed it within
+       a 1.5-point tolerance.
+     - medium
+     - The outline is derived from the frozen netlist: 122.688 x 61.020 um,
+       57.98%. The check's tolerance is 0.5 points, and it fails on the old
+       outline. The top's columns, channels, pins, grid and trunk follow the
+       new lane.
+     - ``make check-lane``, sign-off's ``die_area_um2`` goals and the own
+       utilization check in the release run
+     - covered
+   * - T2
+     - The top's entry node left ring reset two ring cycles before the lanes,
+       so a word at the 4th or 5th ``ring_clk`` edge after ``ring_rst_n``
+       rose was counted at the entry and dropped by the lanes, which then
+       stayed out of step until the next ring reset.
+     - high
+     - The top's entry and exit nodes take their reset through two registers,
+       the length of the lanes' reset path, so every node leaves reset at the
+       same edge. A word at one of the first five edges is dropped everywhere.
+     - +test=ring_align (a word at each edge from the 1st to the 8th, with
+       ``ring_rst_n`` alone and with both resets, from a random start), which
+       fails on the earlier RTL
+     - covered
+   * - T3
+     - A release whose data word entered more than 32 ring cycles after its
+       header was never matched at the exit, so the render hold stayed set
+       and the dispatcher stopped until the next ring reset.
+     - high
+     - A CONTROL header that reaches the exit before its data word has passed
+       the entry is refused there, and its data word is ignored. The writer
+       sends it again.
+     - +test=ring (gaps of 0, 31, 32, 33, 300 and 607 idle cycles for hold set
+       and release, alone and between other packets), which fails on the
+       earlier RTL
+     - covered
+   * - T4
+     - Two mutants survived: the inverted clock pin of a profile clock gate
+       and the ``!test_mode`` term of the lane ring node's crossed ring reset.
+     - low
+     - No design change. Lane +test=profile_timing runs capsules across each
+       profile write and kills the first. Lane +test=test_mode and top
+       +test=reset_min exercise the resets under ``test_mode``, but the second
+       mutant has no effect at any port under the specified reset lengths,
+       because the ring side's request falls within the same reset and takes
+       the acknowledge down with it.
+     - lane +test=profile_timing, lane +test=test_mode, top +test=reset_min
+     - first covered, second a listed miss
+   * - T5
+     - The routed top held about 29,000 buffers beside its 20,504 synthesized
+       cells.
+     - medium
+     - Repair works to the design's limits alone. The router's repair against
+       crosstalk, which held the nets into the lanes near 71 ps of slew, is
+       off, and the top holds 11,698 inserted buffers.
+     - run top-buffers and the release run's top sign-off
      - covered

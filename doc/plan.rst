@@ -737,8 +737,10 @@ Therefore no port takes or offers a transfer while the logic behind it is in
 reset, and both ports change only at clock edges. The distributed reset of each
 domain is also crossed into the other domain through a two-flop synchronizer
 (``rast_sync``), where it returns that side of every ring-to-core handshake to
-idle. ``test_mode`` forces every synchronizer output inactive, so scan controls
-the flops.
+idle. ``test_mode`` holds the outputs of the two reset synchronizers and of
+every crossed reset inactive, so scan alone controls the flops. The handshake
+synchronizers have no ``test_mode`` term, and a lane's pin-registered resets
+act in every mode.
 
 .. list-table::
    :header-rows: 1
@@ -825,6 +827,10 @@ Modes and scan
    * - shift
      - 1, 1
      - both at 100 MHz
+
+A capture edge between two shifts is taken with ``scan_en`` at 0 and
+``test_mode`` still at 1, on the shift clocks, and the reset inputs then have no
+effect.
 
 Clock gates (``rast_clock_gate``) use the ICG cell with its test enable tied to
 ``scan_en``. The flow's own constraints leave ``scan_en`` free, because a gate
