@@ -109,3 +109,21 @@ clocks until a tree is built. Area is the placed standard-cell area.
      - n/a
      - n/a
      - insertion 531.3 ps, skew 55.3 ps
+   * - `lane-outline <2026-12-25-lane-outline.rst>`_
+     - lane
+     - GDS, sign-off (all but record)
+     - +31.5
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 4,984 um2, 57.98% of the core
+   * - `top-buffers <2026-12-25-top-buffers.rst>`_
+     - top
+     - eight layouts to global route, two routed
+     - +44.5 (flow, routed)
+     - 0
+     - +14.7 (flow, FF)
+     - 0
+     - 0
+     - 11,698 inserted buffers, from 29,463
