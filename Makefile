@@ -329,8 +329,6 @@ own-checks-bad:
 own-four-state-bad:
 	$(call own_four_state,lane_bad,$(FOUR_STATE_CELLS) $(filter-out %/rast_lane.sv,$(LANE_RTL)) $(OWN_BAD)/rtl/rast_lane.sv,rast_lane_xcheck)
 
-include flow/checks/handoff.mk
-
 # sign-off of both levels from this checkout: each level to GDS and views, the sign-off command on
 # the lane and then on the top, which needs the lane's pass on the same layout, the own checks on
 # the final layouts and sign-off's parasitics, and the hand-off views; every step runs, and the
