@@ -329,10 +329,12 @@ own-checks-bad:
 own-four-state-bad:
 	$(call own_four_state,lane_bad,$(FOUR_STATE_CELLS) $(filter-out %/rast_lane.sv,$(LANE_RTL)) $(OWN_BAD)/rtl/rast_lane.sv,rast_lane_xcheck)
 
+include flow/checks/handoff.mk
+
 # sign-off of both levels from this checkout: each level to GDS and views, the sign-off command on
 # the lane and then on the top, which needs the lane's pass on the same layout, the own checks on
-# the final layouts and sign-off's parasitics, and the hand-off views; every step runs, and the
-# target fails if any step failed
+# the final layouts and sign-off's parasitics, and the hand-off views and their checks; every step
+# runs, and the target fails if any step failed
 SIGNOFF_THREADS := 8
 # a run that changes the layout records its figures in runs/signoff.csv, which is then committed;
 # SIGNOFF_RECORD= checks them against the committed file instead
@@ -349,4 +351,5 @@ signoff:
 	step top_signoff signoff run signoff/rast_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(TOP_SIGNOFF); \
 	step own_checks $(MAKE) --no-print-directory signoff-own; \
 	step handoff $(MAKE) --no-print-directory handoff; \
+	step handoff_checks $(MAKE) --no-print-directory handoff-checks; \
 	[ -z "$$failed" ] || { echo "make signoff failed:$$failed"; exit 1; }; echo "make signoff: pass"

@@ -55,8 +55,105 @@ Hand-off views
 
 ``make handoff`` builds every level from a clean checkout to GDS and writes the
 views to ``build/handoff/rast_lane`` and ``build/handoff/rast_top``, with a
-``SHA256SUMS`` file. The Liberty models give the clock insertion delay to the
-port registers, so the SoC clock tree can be balanced to it.
+``SHA256SUMS`` file. The Liberty models give the latest and earliest clock
+arrival over all the block's register clock pins, so the SoC clock tree can be
+balanced to them.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make handoff-checks`` compares the views of both levels with the layout and
+the RTL that they stand for. Sign-off does not judge a block's views against
+its layout, so these checks are the project's own. They read the views where
+the build writes them, which are the files that ``make handoff`` copies, and
+write only to ``build/handoff_checks``. A missing view or corner, a line that
+the check cannot read or a timing run that stops fails the check, and ``make
+handoff-checks-bad`` gives each check one faulty view that it must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Check
+     - Comparison
+   * - Liberty, lane
+     - every setup, hold, clock-to-output and clock tree arc of the SS, TT and
+       FF views against a timing run (OpenSTA) of the routed lane netlist with
+       its SPEF at the same corner
+   * - Liberty, top
+     - the same arcs of the top's views against a flat timing run of the routed
+       top, in which each of the sixteen lane instances has the lane's netlist
+       and SPEF
+   * - LEF
+     - SIZE, ORIGIN and FOREIGN against the DEF's die area, and the name,
+       direction, use, layer and rectangles of every pin against the DEF's
+       pins. Every rectangle of ``VDD`` and ``VSS`` must lie on a special wire
+       of its net
+   * - netlist
+     - the lane's hand-off netlist against the RTL of
+       ``designs/rast_lane.json``, by the equivalence step, with ``scan_en``
+       held at 0 and ``scan_out`` left out
+
+The timing run reads the func mode's constraints as the views do, that is
+without driving cells, and also without port delays, output loads and the
+exceptions that have ``-to`` or ``-through``, which the views leave out. Every
+input starts at an ideal clock edge at time 0. For each port and clock the run
+takes the following:
+
+- setup: the largest data arrival at a register less the register's clock
+  latency, plus its setup time, with the 0.95 and 1.05 derates of the
+  constraints
+- hold: the largest clock latency less the data arrival, plus the hold time,
+  with the same derates
+- clock to output: the latest and the earliest arrival at the output, counted
+  from the clock edge at its port, without derate
+- insertion: the latest and the earliest arrival at any register clock pin,
+  without derate
+
+The views carry the derate in their setup and hold arcs alone, because the tool
+that reads a view derates its delay arcs itself. Each arc of the view is looked
+up at the same point, with the output pin's own capacitance added to the load
+as a reading tool adds it. The points lie on the indices of the views' tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Level
+     - Output load
+     - Clock slew / data slew
+   * - lane
+     - 2.88 fF
+     - 20/20 ps, 80/80 ps
+   * - lane
+     - 46.08 fF
+     - 5/160 ps
+   * - top
+     - 11.52 fF
+     - 40/40 ps, 80/80 ps
+
+Each load is timed in a session of its own, because the timer reduces a net's
+parasitics once, with the load of that moment.
+
+An arc passes where the view and the timing run agree within 10 ps or 1% of the
+run's value, whichever is larger. The views are written by the router's own
+timer and checked with OpenSTA, so the limit must hold the difference between
+the two timers. On the current build the lane agrees within 2 ps at every
+corner, and the top within 3 ps except for the hold arcs of ``pix_ready``,
+which the view gives 7.3 ps larger at SS (4.7 ps at TT, 3.3 ps at FF). The
+AO332 gates on those paths have an arc for each state of their side inputs
+besides a default one, and the two timers take different ones (26.4 ps against
+33.2 ps for one gate's early delay at SS). The limit lies above these
+differences and well below the faults that the check must find, such as a
+driving cell counted into every arc (about 25 ps), a view written with another
+corner loaded (the lane's clock-to-output is 325 ps at SS and 177 ps at FF) or
+one arc moved by 50 ps.
+
+The top's netlist has an equivalence check of its own, ``make
+handoff-equiv-top``, in which the lanes and memories are compared at their
+pins. It is not part of ``make handoff-checks``, because the equivalence step
+ends for the top with no answer after about ten minutes, having found no
+relation between the registers of the two sides.
 
 
 Clocks and resets
@@ -212,3 +309,53 @@ For the frame writer, ``pix_ready`` may be raised before or after
 beats in raster order with ``pix_last`` on the last one. With ``pix_ready`` held
 high a tile takes 543 cycles, because the stream idles one cycle at each row
 end.
+
+
+Python model
+------------
+
+The package ``rast_model`` in ``model/`` defines the block's arithmetic and the
+tiles that it streams, and the block is bit-exact against it. It needs Python
+3.8 or newer and no other package. From the root of a checkout it is installed
+into a virtual environment as follows::
+
+    python3 -m venv /tmp/rast
+    /tmp/rast/bin/pip install ./model
+
+The install leaves ``model/rast_model.egg-info`` in the checkout, which can be
+deleted. The model's own tests need pytest::
+
+    /tmp/rast/bin/pip install pytest
+    /tmp/rast/bin/python -m pytest model/tests
+
+``rast-model tiles CASE`` prints the pixel link beats that the block streams
+for a case folder holding ``beats.hex``, ``profile.hex`` and ``clear.hex``,
+whose formats are given in ``tests/cases/README.rst``. It prints one beat a
+line as 32 hexadecimal digits, 512 lines a tile, with the first pixel of the
+beat in bits 31:0. ``rast-model trace CASE LINE`` prints the steps of one
+request of a lane case. Both commands also run as ``python -m rast_model``.
+
+From Python, ``make_segment`` builds a segment record from control points in
+tile pixels, ``record_beats`` gives its two segment link beats (bits 127:0
+first) and ``render`` gives the tiles of a list of records in link order:
+
+.. code-block:: python
+
+    from rast_model.profile import profile_registers, ramp_profile
+    from rast_model.record import make_segment
+    from rast_model.tile import render
+    from rast_model.vectors import record_beats
+
+    registers = profile_registers(ramp_profile())
+    segment = make_segment([(3.0, 4.0), (40.0, 20.0)], 1.5, 0xFF0000FF,
+                           quad=0, path_end=1, tile_end=1)
+    beats = record_beats(segment)
+    tiles = render([segment], registers, 0xFF302010)
+
+``registers`` maps each profile register address (0 to 31) to the word that is
+written to node 31, and the last argument of ``render`` is CLEAR_COLOR. To
+compare the block with the model, the SoC testbench programs the ring with the
+same registers and clear color, sends the same beats on the segment link and
+writes each beat that the pixel link takes (``pix_valid`` and ``pix_ready``
+high) as one line of 32 hexadecimal digits. The file must equal the model's
+output line for line, and ``pix_last`` must be high on every 512th beat.
