@@ -8,6 +8,369 @@ streams finished 64x32-pixel tiles to its frame writer, and the register ring
 loads its coverage profile and clear color.
 
 
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Level
+     - Outline
+     - Pins
+   * - ``rast_top``
+     - 1,046.304 x 226.800 um (237,301.7 um2), origin at its lower left
+     - signals on M4 (clocks on M6) on the west and east edges, supply pins
+       ``VDD`` and ``VSS`` as straps on M7, M8 and M9. The lanes stand in two
+       rows of eight north and south of a 96.12 um band, with 8.016 um
+       channels
+   * - ``rast_lane``
+     - 122.688 x 61.020 um (7,486.4 um2)
+     - 306 signal pins on M5 along the south edge, supply pins on M6. The top
+       places it in R0 (north row) and MX (south row)
+
+.. list-table:: Top pins by edge
+   :header-rows: 1
+   :widths: 30 10 12 48
+
+   * - Pins
+     - Edge
+     - Layer
+     - Span (y, um)
+   * - ``seg_valid``, ``seg_data[127:0]``, ``seg_ready``
+     - west
+     - M4
+     - 85.2 to 145.3
+   * - ``ring_in_valid``, ``ring_in_data[31:0]``
+     - west
+     - M4
+     - 145.7 to 160.5
+   * - ``ring_out_valid``, ``ring_out_data[31:0]``
+     - west
+     - M4
+     - 66.3 to 79.2
+   * - ``clk``, ``ring_clk``
+     - west
+     - M6
+     - 113.4 and 112.4
+   * - ``rst_n``, ``ring_rst_n``
+     - west
+     - M4
+     - 114.4 and 111.4
+   * - ``scan_in[5:0]``, ``scan_out[5:0]``, ``scan_en``, ``test_mode``
+     - west
+     - M4
+     - 79.5 to 84.8
+   * - ``pix_valid``, ``pix_data[127:0]``, ``pix_last``, ``pix_ready``
+     - east
+     - M4
+     - 83.4 to 143.4
+
+Every signal pin of the top is 0.024 um wide on its track and ends at the die
+edge. The figures are from the release layout's LEF (``make views-top``).
+
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 48
+
+   * - Input
+     - Requirement
+     - Notes
+   * - ``clk``
+     - 1.125 GHz in func, 100 MHz in shift
+     - insertion delay at most 595 ps to every sink, skew 100 ps block-wide
+   * - ``ring_clk``
+     - 250 MHz in func, 100 MHz in shift
+     - asynchronous to ``clk``, same insertion and skew limits
+   * - ``rst_n``
+     - low for at least 8 ``clk`` cycles and 3 ``ring_clk`` cycles, 12.0 ns at
+       the nominal clocks
+     - asynchronous, active low, resets the core domain
+   * - ``ring_rst_n``
+     - low for at least 8 ``ring_clk`` cycles and 3 ``clk`` cycles, 32.0 ns at
+       the nominal clocks
+     - asynchronous, active low, resets the ring domain
+
+The minimum lengths are derived in the specification's reset section. Both
+clocks must run while either reset is low, because each reset is also carried
+into the other domain. At power-up both resets are held low together, and the
+profile registers are undefined until they are written over the ring. After
+``ring_rst_n`` rises, a word offered at one of the first five rising edges of
+``ring_clk`` at which ``ring_rst_n`` is high is dropped by every node, and the
+first word taken from the sixth edge on is a header.
+
+``test_mode`` and ``scan_en`` are 0 in func and 1 in shift, and are held static
+within a mode. In shift mode the resets have no effect.
+
+A core reset alone discards every record taken and the tile being streamed. The
+binner must start again at a tile boundary, and the frame writer must drop a
+tile whose ``pix_valid`` fell before ``pix_last`` was taken. A core reset also
+returns the clear color to 0, so it must be written again.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion delay is counted from the clock pin of ``rast_top`` to every sink:
+the top's registers, the memories' clock pins and every register of every lane
+through the lane's own tree. It is the late arrival of the rising edge with the
+5% late derate, from the flat timing run of the routed top and its sixteen
+lanes on sign-off's parasitics in the release run (``make signoff-own``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 16 16 16 28
+
+   * - Clock
+     - Corner
+     - Earliest sink (ps)
+     - Insertion (ps)
+     - Skew (ps)
+     - Worst skew within a lane (ps)
+   * - ``clk``
+     - SS
+     - 467.1
+     - 540.8
+     - 73.7
+     - 17.9
+   * - ``clk``
+     - TT
+     - 378.6
+     - 434.5
+     - 55.9
+     - 10.4
+   * - ``clk``
+     - FF
+     - 330.7
+     - 383.8
+     - 53.0
+     - 8.0
+   * - ``ring_clk``
+     - SS
+     - 397.4
+     - 442.0
+     - 44.7
+     - 2.6
+   * - ``ring_clk``
+     - TT
+     - 332.0
+     - 362.6
+     - 30.6
+     - 2.2
+   * - ``ring_clk``
+     - FF
+     - 300.0
+     - 322.0
+     - 22.0
+     - 2.1
+
+The limits are 595 ps of insertion, 100 ps of skew block-wide and 80 ps within
+a lane. Sign-off measured the clock's arrival at the port registers in the
+release run as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 26 44
+
+   * - Clock
+     - Corner
+     - Mean arrival (ps)
+     - Skew among the port registers (ps)
+   * - ``clk``
+     - SS
+     - 459.4
+     - 8.9 (264 registers)
+   * - ``clk``
+     - TT
+     - 375.8
+     - 7.7
+   * - ``clk``
+     - FF
+     - 331.9
+     - 7.5
+   * - ``ring_clk``
+     - SS
+     - 405.4
+     - 2.4 (66 registers)
+   * - ``ring_clk``
+     - TT
+     - 334.6
+     - 2.5
+   * - ``ring_clk``
+     - FF
+     - 298.5
+     - 2.8
+
+The binner's launch and the frame writer's capture registers are matched to
+the macro when their clock arrives at these figures. A chip timing run with the
+views needs no such figure, because the views carry each port's clock latency
+inside its setup, hold and clock-to-output arcs. The views also give the
+clock tree's earliest and latest arrival at the top's own sinks and lane clock
+pins (``min_clock_tree_path`` and ``max_clock_tree_path``).
+
+
+Port timing budgets
+-------------------
+
+Budgets are counted from the mean clock arrival at the port registers. The
+inside figure is the period less the outside delay and the setup uncertainty
+(25 ps on ``clk``, 100 ps on ``ring_clk``). The minimum outside delay is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 16 30
+
+   * - Ports
+     - Clock
+     - Outside
+     - Inside
+   * - ``seg_valid``, ``seg_data``, ``seg_ready``
+     - ``clk``
+     - 445 ps
+     - 419 ps
+   * - ``pix_valid``, ``pix_data``, ``pix_last``
+     - ``clk``
+     - 400 ps
+     - 464 ps
+   * - ``pix_ready``
+     - ``clk``
+     - 400 ps
+     - 464 ps, to the load enable of the output register and the skid
+       pointers, about 133 flops
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 1.6 ns
+     - 2.3 ns
+   * - other ports
+     - own clock
+     - 50% of the period
+     - 50% less the uncertainty
+
+Every port except ``pix_ready`` has a register within 100 um of its pin with no
+logic ahead of it. The ports are timed with a BUFx4 driver on inputs and a 5 fF
+load on outputs.
+
+
+Power
+-----
+
+The supply nets are ``VDD`` and ``VSS``. The top's supply pins are on its M9
+mesh, which is fed at the SoC bump pads. Each lane's supply pins are on M6 and
+are joined by the top's M7 straps. Static IR drop is limited to 3% of the
+rail, split as 2.5% for the top from the bump pads and 0.5% for a lane from its
+own pins. The top's grid and its IR analysis assume the bumps below, and the
+SoC's bump map must give at least this supply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bump figure
+     - Value (assumed)
+   * - bump pad
+     - 16 um square
+   * - arrangement
+     - checkerboard of VDD and VSS on a 25 um grid, so 50 um between bumps of
+       one rail
+   * - bumps over the die
+     - 378
+   * - sources in the IR analysis
+     - 1,134 points on M9, three for each bump
+
+In the release run sign-off measured a drop of 2.04% on ``VDD`` and
+1.84% on ``VSS`` at the top and 0.438% and 0.496% in a lane, so
+the two levels take at most 2.53% of the 3%. The power that the analysis spreads
+over the grid is the estimate given under Estimates.
+
+
+Programming the ring
+--------------------
+
+The profile and the clear color can be written only under the render hold. A
+write is complete when its answer at ``ring_out`` has taken set and refused
+and blocked clear.
+
+1. Write CONTROL (node 16, address 0) with bit 0 set.
+2. Read STATUS (node 16, address 2) until bit 0 (stopped) is 1 and bit 1
+   (core in reset) is 0.
+3. Write the 32 profile registers to node 31 (addresses 0 to 31) and, if
+   needed, CLEAR_COLOR (node 16, address 1). Send a write again while its
+   answer comes back refused. An answer with blocked set means that the hold
+   was lost, and the sequence starts again at step 1.
+4. Write CONTROL with bit 0 clear. Send it again while its answer comes back
+   refused.
+
+A write to CONTROL whose data word enters ``ring_in`` more than 32 ring cycles
+after its header is refused with no effect and must be sent again. Other writes
+may have any gap between header and data word. Sending each packet after the
+previous answer has come back avoids most refusals, since a node's handshake closes within a few ring
+cycles. A ring reset clears the hold, so a sequence cut by one starts again at
+step 1 and rewrites the whole profile. A profile takes effect from the first
+path that starts after the hold is released. A clear color takes effect from
+the next tile that has no composited path when the hold is released.
+
+
+Links
+-----
+
+The segment link and the pixel link are valid/ready links whose rules are
+given in the interface specification. For the binner, ``seg_ready`` comes
+from a flop, may fall between the two beats of a record, and is low during a
+core reset and the clear fill that follows it. One record takes two beats, so
+the link carries at most one record every two cycles.
+
+For the frame writer, ``pix_ready`` may be raised before or after
+``pix_valid``, and the first beat of a tile is offered without it. A tile is 512
+beats in raster order with ``pix_last`` on the last one. With ``pix_ready`` held
+high a tile takes 543 cycles, because the stream idles one cycle at each row
+end.
+
+
+Scan
+----
+
+The macro has six scan chains, each from ``scan_in[c]`` to ``scan_out[c]``.
+Shift is taken with ``test_mode`` and ``scan_en`` at 1 and both clocks at
+100 MHz or slower. A capture edge is taken with ``scan_en`` at 0 and
+``test_mode`` still at 1, and the reset inputs have no effect while
+``test_mode`` is 1. A chain of odd length delivers its input inverted, and a
+chain of even length delivers it true. The chains are stitched by location,
+and their order is given by the hand-off netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 16 58
+
+   * - Chain
+     - Clock
+     - Registers
+     - Contents
+   * - 0 to 2
+     - ``clk``
+     - 23,045 each
+     - the core chains of four lanes each (lanes 4c to 4c + 3), then a quarter
+       of the top's own core flops
+   * - 3
+     - ``clk``
+     - 23,046
+     - as chains 0 to 2, for lanes 12 to 15
+   * - 4
+     - ``ring_clk``
+     - 1,025
+     - the ring chains of lanes 0 to 7, then half of the top's ring flops
+   * - 5
+     - ``ring_clk``
+     - 1,024
+     - the ring chains of lanes 8 to 15, then the other half
+
+A lane holds two core chains of 2,695 and 2,694 registers and a ring chain of 115. The lengths are those that the
+scan shift simulation of the release run measured on the routed netlists
+(``make signoff-own``), by shifting a pattern through each chain.
+
+
 Hand-off views
 --------------
 
@@ -156,161 +519,6 @@ ends for the top with no answer after about ten minutes, having found no
 relation between the registers of the two sides.
 
 
-Clocks and resets
------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 36 48
-
-   * - Input
-     - Requirement
-     - Notes
-   * - ``clk``
-     - 1.125 GHz in func, 100 MHz in shift
-     - insertion delay at most 595 ps to every sink, skew 100 ps block-wide
-   * - ``ring_clk``
-     - 250 MHz in func, 100 MHz in shift
-     - asynchronous to ``clk``, same insertion and skew limits
-   * - ``rst_n``
-     - low for at least 8 ``clk`` cycles and 3 ``ring_clk`` cycles, 12.0 ns at
-       the nominal clocks
-     - asynchronous, active low, resets the core domain
-   * - ``ring_rst_n``
-     - low for at least 8 ``ring_clk`` cycles and 3 ``clk`` cycles, 32.0 ns at
-       the nominal clocks
-     - asynchronous, active low, resets the ring domain
-
-The minimum lengths are derived in the specification's reset section. Both
-clocks must run while either reset is low, because each reset is also carried
-into the other domain. At power-up both resets are held low together, and the
-profile registers are undefined until they are written over the ring. After
-``ring_rst_n`` rises, the ring controller must not offer a word before the
-sixth rising edge of ``ring_clk`` at which ``ring_rst_n`` is high.
-
-``test_mode`` and ``scan_en`` are 0 in func and 1 in shift, and are held static
-within a mode. In shift mode the resets have no effect.
-
-A core reset alone discards every record taken and the tile being streamed. The
-binner must start again at a tile boundary, and the frame writer must drop a
-tile whose ``pix_valid`` fell before ``pix_last`` was taken. A core reset also
-returns the clear color to 0, so it must be written again.
-
-
-Port timing budgets
--------------------
-
-Budgets are counted from the mean clock arrival at the port registers. The
-inside figure is the period less the outside delay and the setup uncertainty
-(25 ps on ``clk``, 100 ps on ``ring_clk``). The minimum outside delay is 0.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 14 16 30
-
-   * - Ports
-     - Clock
-     - Outside
-     - Inside
-   * - ``seg_valid``, ``seg_data``, ``seg_ready``
-     - ``clk``
-     - 445 ps
-     - 419 ps
-   * - ``pix_valid``, ``pix_data``, ``pix_last``
-     - ``clk``
-     - 400 ps
-     - 464 ps
-   * - ``pix_ready``
-     - ``clk``
-     - 400 ps
-     - 464 ps, to the load enable of the output register and the skid
-       pointers, about 133 flops
-   * - ``ring_in_*``, ``ring_out_*``
-     - ``ring_clk``
-     - 1.6 ns
-     - 2.3 ns
-   * - other ports
-     - own clock
-     - 50% of the period
-     - 50% less the uncertainty
-
-Every port except ``pix_ready`` has a register within 100 um of its pin with no
-logic ahead of it. The ports are timed with a BUFx4 driver on inputs and a 5 fF
-load on outputs.
-
-
-Power
------
-
-The supply nets are ``VDD`` and ``VSS``. The top's supply pins are on its M9
-mesh, which is fed at the SoC bump pads. Each lane's supply pins are on M6 and
-are joined by the top's M7 straps. Static IR drop is limited to 3% of the
-rail, split as 2.5% for the top from the bump pads and 0.5% for a lane from its
-own pins. The top's grid and its IR analysis assume the bumps below, and the
-SoC's bump map must give at least this supply.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Bump figure
-     - Value (assumed)
-   * - bump pad
-     - 16 um square
-   * - arrangement
-     - checkerboard of VDD and VSS on a 25 um grid, so 50 um between bumps of
-       one rail
-   * - bumps over the die
-     - 378
-   * - sources in the IR analysis
-     - 1,134 points on M9, three for each bump
-
-The power estimate is about 215 mW at TT and 1.125 GHz, given with its parts in
-the specification.
-
-
-Programming the ring
---------------------
-
-The profile and the clear color can be written only under the render hold. A
-write is complete when its answer at ``ring_out`` has taken set and refused
-and blocked clear.
-
-1. Write CONTROL (node 16, address 0) with bit 0 set.
-2. Read STATUS (node 16, address 2) until bit 0 (stopped) is 1 and bit 1
-   (core in reset) is 0.
-3. Write the 32 profile registers to node 31 (addresses 0 to 31) and, if
-   needed, CLEAR_COLOR (node 16, address 1). Send a write again while its
-   answer comes back refused. An answer with blocked set means that the hold
-   was lost, and the sequence starts again at step 1.
-4. Write CONTROL with bit 0 clear. Send it again while its answer comes back
-   refused.
-
-The data word of a write to node 16 must follow its header into ``ring_in``
-within 32 ring cycles. Sending each packet after the previous answer has come
-back avoids most refusals, since a node's handshake closes within a few ring
-cycles. A ring reset clears the hold, so a sequence cut by one starts again at
-step 1 and rewrites the whole profile. A profile takes effect from the first
-path that starts after the hold is released. A clear color takes effect from
-the next tile that has no composited path when the hold is released.
-
-
-Links
------
-
-The segment link and the pixel link are valid/ready links whose rules are
-given in the interface specification. For the binner, ``seg_ready`` comes
-from a flop, may fall between the two beats of a record, and is low during a
-core reset and the clear fill that follows it. One record takes two beats, so
-the link carries at most one record every two cycles.
-
-For the frame writer, ``pix_ready`` may be raised before or after
-``pix_valid``, and the first beat of a tile is offered without it. A tile is 512
-beats in raster order with ``pix_last`` on the last one. With ``pix_ready`` held
-high a tile takes 543 cycles, because the stream idles one cycle at each row
-end.
-
-
 Python model
 ------------
 
@@ -359,3 +567,16 @@ same registers and clear color, sends the same beats on the segment link and
 writes each beat that the pixel link takes (``pix_valid`` and ``pix_ready``
 high) as one line of 32 hexadecimal digits. The file must equal the model's
 output line for line, and ``pix_last`` must be high on every 512th beat.
+
+
+Estimates
+---------
+
+The memories have typical-only timing views and no power model beyond the
+stated 6 mW for each 256x128 macro and 3 mW for each 128x64 macro. Their paths
+carry a 10% derate at every corner, and the power figure, the IR drop and the
+timing of every path into or out of a memory are estimates on those views. The
+top's power, 262.6 mW at TT in the release run, is 246.9 mW of memories and lane
+workloads and 15.7 mW of the top's own logic and clock. Sign-off's DRC runs on a
+fifth of the top's windows in each draw, and the release layout was drawn three
+times.

@@ -127,3 +127,30 @@ clocks until a tree is built. Area is the placed standard-cell area.
      - 0
      - 0
      - 11,698 inserted buffers, from 29,463
+   * - `release-first <2026-12-25-release.rst>`_
+     - both
+     - make signoff on 1a18cbe, every step passed (hand-off checks run after it)
+     - +31.5 lane, +50.9 top
+     - 0
+     - +9.6 (FF, both)
+     - 0
+     - 0
+     - 32,537 top cells, 11,698 inserted buffers
+   * - `release <2026-12-25-release.rst>`_
+     - both
+     - make signoff on e7244de, release 1.0, every step passed
+     - +31.5 lane, +50.9 top
+     - 0
+     - +9.6 (FF, both)
+     - 0
+     - 0
+     - 32,537 top cells, IR 2.04% top and 0.496% lane
+   * - `drc-seeds <2026-12-25-release.rst>`_
+     - top
+     - sign-off's drc with --seed 2 and --seed 3 on the release layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 483 of 2,415 windows each
