@@ -120,7 +120,26 @@ Own checks on sign-off's parasitics:
    own checks: pass
 
 Block-wide skew of ``clk`` at SS is 73.7 ps, against 55.3 ps on the earlier
-layout and the 100 ps limit. Its rise was not analysed.
+layout and the 100 ps limit. Reading the flat run's sink latencies after the
+run shows where it comes from. The registers alone spread 54.6 ps at SS, from
+467.1 ps (the compositor's ``cov_row``) to 521.7 ps (a lane's gated profile
+registers). The memories' clock pins arrive from 501.7 ps to 540.8 ps, and the
+two accumulator register files' read clocks (538.3 and 540.8 ps), 17 and 19 ps
+after the latest register, set the block-wide figure. The same lateness sets the top's thin hold margin. At
+FF the color buffer's clock pins arrive at 367.9 ps and the pixel output's
+``beat`` registers that drive their address at 351.4 ps, so 16.5 ps of the
+clock works against the +9.6 ps hold path. Why the memories' clock pins came
+later than on the earlier layout was not traced.
+
+.. code-block:: text
+
+   sink                                                            SS (ps)  FF (ps)
+   u_back.u_composite.cov_row[26]$_DFF_P_/CLK                        467.1
+   g_lane[0].u_lane/u_profile.g_segment[1].slope[0]$_DFF_P_/CLK      521.7
+   g_segment_list[3].u_sram.u_macro/clk                              501.7    362.3
+   u_back.u_color_buffer.g_macro[1].u_sram.u_macro/clk               515.6    367.9
+   u_back.u_accum.u_rows_low.u_macro/rclk                            540.8    378.6
+   u_back.u_pixel_out.beat[8]$_DFFE_PP_/CLK                                   351.4
 
 Hand-off view checks:
 

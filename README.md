@@ -97,8 +97,11 @@ passed, 0 failed, in 21 minutes.
 - The placed cell count, 544,201 over both levels, is 17% above the estimate
   of about 465,000. Scan flops, the clock trees, and setup, slew and hold repair
   add about 3,000 cells to each lane and 12,000 to the top beyond synthesis.
-- Block-wide `clk` skew rose from 55.3 ps to 73.7 ps with the wider lane; the
-  rise is not analysed.
+- Block-wide `clk` skew rose from 55.3 ps to 73.7 ps with the wider lane. The
+  registers alone spread 54.6 ps at SS. The memories' clock pins arrive up to
+  19 ps after the latest register, and at FF the color buffer's clock comes
+  16.5 ps after the register that drives its address, which is the top's
+  +9.6 ps hold path. Why the memories' clocks came later was not traced.
 - Estimates: power, IR drop and every memory path rest on the memories'
   typical-only views and the stated macro power. No crosstalk analysis was run.
 - Sign-off's DRC draws a fifth of the top's windows. Three draws passed on the
