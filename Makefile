@@ -330,6 +330,7 @@ own-four-state-bad:
 	$(call own_four_state,lane_bad,$(FOUR_STATE_CELLS) $(filter-out %/rast_lane.sv,$(LANE_RTL)) $(OWN_BAD)/rtl/rast_lane.sv,rast_lane_xcheck)
 
 include flow/checks/handoff.mk
+include flow/eco/eco1.mk
 
 # sign-off of both levels from this checkout: each level to GDS and views, the sign-off command on
 # the lane and then on the top, which needs the lane's pass on the same layout, the own checks on

@@ -445,6 +445,89 @@ CLEAR_COLOR reads the ring copy, which is the last value written since the last
 ring reset. The core uses its own copy, which is the last value taken since the
 last core reset. After one reset alone the two copies can differ.
 
+STATUS in release 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds STATUS bit 3 (drained). Bits 0 to 2 are unchanged, and bits
+31:4 read as 0 in both releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 38 38
+
+   * - Bit
+     - Name
+     - Release 1.0
+     - Release 1.1
+   * - 0
+     - stopped
+     - as above
+     - as above
+   * - 1
+     - core in reset
+     - as above
+     - as above
+   * - 2
+     - hold
+     - as above
+     - as above
+   * - 3
+     - drained
+     - reads as 0
+     - hold set, stopped seen and the back end idle
+   * - 31:4
+     -
+     - read as 0
+     - read as 0
+
+The core sets its drained state one ``clk`` cycle after all of the following
+hold together: the dispatcher is stopped under the hold, nothing is being
+composited, streamed or filled, no composite, fill or refill request waits, and
+the last beat of a streamed tile has been taken at the pixel link (``pix_valid``
+low with no beat held in the skid buffer). The drained state reaches the ring
+domain through a two-flop synchronizer. Bit 3 reads high when the ring side sees
+the drained state together with the hold set, stopped seen, the core out of
+reset, no clear fill and no release in flight.
+
+A STATUS read returns the value at the cycle its data word passes the entry
+node. Bit 3 rises within three ring cycles after the core's condition holds, and
+never earlier than one ring cycle after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Bit 3
+   * - Hold set while a path or tile is in progress
+     - low until the dispatcher has stopped and the back end is idle, then
+       high within three ring cycles
+   * - Tile streamed with ``pix_ready`` held low
+     - low while any beat of the tile waits. Rises within three ring cycles
+       after the beat with ``pix_last`` is taken
+   * - Release (CONTROL write with bit 0 = 0) whose data word passes the entry
+     - low from the next ring cycle on, so every STATUS read whose data word
+       enters after the release's data word reads 0, whether or not the
+       release is later taken. If the release is refused, bit 3 reads high
+       again from the ring cycle after its header leaves the exit node
+   * - ``rst_n`` alone
+     - low as soon as bit 1 is high, and through the clear fill that follows
+       the reset. If the hold is still set, high within three ring cycles
+       after the fill ends
+   * - ``ring_rst_n`` alone
+     - low from the first ring cycle of the reset, because the hold is
+       cleared. Stays low until a new hold is set and seen
+   * - CLEAR_COLOR write taken while bit 3 is high
+     - stays high. The new color takes effect as described for CLEAR_COLOR
+   * - Profile write taken while bit 3 is high
+     - stays high
+
+A driver can rely on this rule: a CLEAR_COLOR write whose header enters while
+bit 3 is high is taken, unless the handshake of an earlier CLEAR_COLOR write is
+still open. A driver that reads bit 3 high and then sends
+CLEAR_COLOR with no release in between therefore never sees it refused for a
+fill, a refill, a stream or a release.
+
 .. list-table::
    :header-rows: 1
    :widths: 36 14 50
