@@ -330,12 +330,14 @@ own-four-state-bad:
 	$(call own_four_state,lane_bad,$(FOUR_STATE_CELLS) $(filter-out %/rast_lane.sv,$(LANE_RTL)) $(OWN_BAD)/rtl/rast_lane.sv,rast_lane_xcheck)
 
 include flow/checks/handoff.mk
+include tools/eco.mk
 include flow/eco/eco1.mk
 
 # sign-off of both levels from this checkout: each level to GDS and views, the sign-off command on
 # the lane and then on the top, which needs the lane's pass on the same layout, the own checks on
-# the final layouts and sign-off's parasitics, and the hand-off views and their checks; every step
-# runs, and the target fails if any step failed
+# the final layouts and sign-off's parasitics, and the hand-off views and their checks; then ECO 1
+# on the released top, its sign-off, own checks and the views of release 1.1. Every step runs, and
+# the target fails if any step failed
 SIGNOFF_THREADS := 8
 # a run that changes the layout records its figures in runs/signoff.csv, which is then committed;
 # SIGNOFF_RECORD= checks them against the committed file instead
@@ -353,4 +355,9 @@ signoff:
 	step own_checks $(MAKE) --no-print-directory signoff-own; \
 	step handoff $(MAKE) --no-print-directory handoff; \
 	step handoff_checks $(MAKE) --no-print-directory handoff-checks; \
+	step eco1_layout $(MAKE) --no-print-directory eco1-gds eco1-views; \
+	step eco1_signoff signoff run signoff/rast_top_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(ECO1_SIGNOFF); \
+	step eco1_own_checks $(MAKE) --no-print-directory eco1-own-checks; \
+	step eco1_handoff $(MAKE) --no-print-directory eco1-handoff; \
+	step eco1_handoff_checks $(MAKE) --no-print-directory eco1-handoff-checks; \
 	[ -z "$$failed" ] || { echo "make signoff failed:$$failed"; exit 1; }; echo "make signoff: pass"

@@ -73,3 +73,25 @@ from = ["scan_in"]
 to = ["g_lane[*].u_lane.scan_in"]
 modes = ["func"]
 reason = "scan data: with scan_en low every scan flop in the lanes takes its functional input, so the lanes never sample scan_in in this mode; the chains shift only in shift mode, on the shift clock"
+
+# the released routed top is the start; the ECO adds the drained status and its synchronizer
+[frozen]
+start = "build/rast_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
+except = ["_28915_", "_28917_", "_28918_", "_28919_", "_28922_", "_28923_", "u_dispatch.drained$_DFF_P_", "u_ring.u_drained_sync.metastable$_DFF_P_", "u_ring.u_drained_sync.q$_DFF_P_"]
+reason = "the six gates _28915_ to _28923_ fed only the old fan-in of u_ring.chain_out_data[3] and are removed with it; u_dispatch.drained and the two stages of u_ring.u_drained_sync are the change's new registers, whose clock pins join the nearest released leaf net of their clock. Only the supply mesh layers are held: in a trial with M1 to M7 held as well, the router changed wires on every signal layer, since it moves released neighbours aside even where the new nets keep to M2 to M5"
+
+# the patch synthesizes to 118 cells (115 gates and 3 registers) on 248 nets; repair may add one
+# buffer a cell, and the router may move one neighbour a net
+[[goal]]
+figure = "cells_moved"
+max = 0.0
+
+[[goal]]
+figure = "cells_added"
+max = 236.0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 496.0
