@@ -28,6 +28,8 @@ parser.add_argument("design", help="designs/NAME.json")
 parser.add_argument("netlist")
 parser.add_argument("folder", help="the real folder the check runs in")
 parser.add_argument("--lib", action="append", required=True)
+parser.add_argument("--golden", help="a netlist to compare with register by register, in place of the reference")
+parser.add_argument("--cloned-gates", action="store_true", help="the netlist holds copies of the golden's clock gates")
 parser.add_argument("--remove-port", action="append", default=[])
 parser.add_argument("--hold", action="append", default=[], help="NAME=VALUE")
 parser.add_argument("--threads", type=int, required=True)
@@ -42,21 +44,30 @@ inputs = folder / "inputs"
 netlist = without_outputs(Path(args.netlist).read_text(), args.remove_port)
 (inputs / "netlist.v").write_text(netlist)
 
+# a golden netlist keeps the netlist's register names, so the registers pair one to one from power-up
+if args.golden:
+    golden = without_outputs(Path(args.golden).read_text(), args.remove_port)
+    (inputs / "golden.v").write_text(golden)
+    golden_files = "['inputs/golden.v', 'inputs/reference.v.boxes']"
+    claim = "mode: strict\nregisters: paired\ncoarse_cells: false\n"
+    if args.cloned_gates:
+        claim += "cloned_gates: allow\n"
+else:
+    golden_files = "['inputs/reference.v', 'inputs/reference.v.boxes']"
+    claim = "mode: replace\ncoarse_cells: true\nhints: ['inputs/stages']\n"
+
 constants = ", ".join(f"{name}: {value}" for name, value in (hold.split("=") for hold in args.hold))
 job = f"""input_paths:
-  - ['inputs/reference.v', 'inputs/reference.v.boxes']
+  - {golden_files}
   - ['inputs/netlist.v', 'inputs/reference.v.boxes']
 verilog_design1_top: '{design["top"]}'
 verilog_design2_top: '{design["top"]}'
 liberty_files: {quoted(args.lib)}
-mode: replace
-golden_x: free
-coarse_cells: true
+{claim}golden_x: free
 no_guess: true
 clock: {quoted(clock["port"] for clock in design["clocks"])}
 control_rule: off
 constants: {{{constants}}}
-hints: ['inputs/stages']
 threads: {args.threads}
 budget_wall_s: {args.budget}
 report_json: report.json
