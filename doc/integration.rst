@@ -453,9 +453,9 @@ handoff-checks-bad`` gives each check one faulty view that it must fail.
        pins. Every rectangle of ``VDD`` and ``VSS`` must lie on a special wire
        of its net
    * - netlist
-     - the lane's hand-off netlist against the RTL of
-       ``designs/rast_lane.json``, by the equivalence step, with ``scan_en``
-       held at 0 and ``scan_out`` left out
+     - each level's hand-off netlist against its RTL, by the equivalence
+       step, with ``scan_en`` held at 0 and ``scan_out`` left out. The top's
+       lanes and memories are boxes compared at their pins
 
 The timing run reads the func mode's constraints as the views do, that is
 without driving cells, and also without port delays, output loads and the
@@ -512,11 +512,18 @@ driving cell counted into every arc (about 25 ps), a view written with another
 corner loaded (the lane's clock-to-output is 325 ps at SS and 177 ps at FF) or
 one arc moved by 50 ps.
 
-The top's netlist has an equivalence check of its own, ``make
-handoff-equiv-top``, in which the lanes and memories are compared at their
-pins. It is not part of ``make handoff-checks``, because the equivalence step
-ends for the top with no answer after about ten minutes, having found no
-relation between the registers of the two sides.
+The top's netlist (``make handoff-equiv-top``) is proved in two steps. The
+RTL is proved equal to a synthesis of the same RTL, and that synthesized
+netlist equal to the hand-off netlist, register by register. A single proof of
+the RTL against the hand-off netlist ends with no answer, because the clock
+tree copies the composite pipeline gate into three more columns and no register
+behind the copies is paired. Every register of the hand-off netlist must keep
+the name that synthesis gives it, because the second step pairs registers by
+name. On the release build the check took 28 s.
+Another netlist and RTL, such as an ECO's, are given with ``make
+handoff-equiv-top HANDOFF_TOP_NETLIST=... HANDOFF_TOP_RTL=...
+HANDOFF_TOP_EQUIV_DIR=...``. ``tools/README.rst`` lists the attempts and
+their figures.
 
 
 Python model

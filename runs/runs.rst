@@ -154,3 +154,12 @@ clocks until a tree is built. Area is the placed standard-cell area.
      - n/a
      - 0
      - 483 of 2,415 windows each
+   * - `top-handoff-equiv <2026-12-26-top-handoff-equiv.rst>`_
+     - top
+     - hand-off netlist equivalence on the release build
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - proved in 28 s (no answer after 516 s before)

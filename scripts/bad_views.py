@@ -41,9 +41,27 @@ def swap_gate(text, instance, old, new):
     return text[:found.start()] + f"{found.group(1)}{new} {instance} (" + text[found.end():]
 
 
+def swap_pins(text, instance, first, second):
+    """The netlist with the nets on two input pins of one instance exchanged."""
+    start = text.find(f" {instance} (")
+    if start < 0:
+        sys.exit(f"no instance {instance}")
+    stop = text.find(");", start)
+    body = text[start:stop]
+    nets = {}
+    for pin in (first, second):
+        found = re.search(rf"\.{pin}\(([^()]*)\)", body)
+        if not found:
+            sys.exit(f"{instance} has no pin {pin}")
+        nets[pin] = found.group(1)
+    body = re.sub(rf"\.({first}|{second})\(([^()]*)\)",
+                  lambda pin: f".{pin.group(1)}({nets[second if pin.group(1) == first else first]})", body)
+    return text[:start] + body + text[stop:]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes a hand-off view with one known fault, for the checks' own tests.")
-    parser.add_argument("kind", choices=["shift-arc", "move-pin", "swap-gate"])
+    parser.add_argument("kind", choices=["shift-arc", "move-pin", "swap-gate", "swap-pins"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("words", nargs="+")
@@ -55,9 +73,12 @@ def main():
     elif args.kind == "move-pin":
         pin, dx = args.words
         changed = move_pin(text, pin, float(dx))
-    else:
+    elif args.kind == "swap-gate":
         instance, old, new = args.words
         changed = swap_gate(text, instance, old, new)
+    else:
+        instance, first, second = args.words
+        changed = swap_pins(text, instance, first, second)
     if changed == text:
         sys.exit("nothing changed")
     open(args.target, "w").write(changed)

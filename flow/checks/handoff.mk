@@ -31,11 +31,9 @@ HANDOFF_TOLERANCE_PERCENT := 1
 view_compare = $(PYTHON) scripts/view_timing.py compare --corners $(HANDOFF_CORNERS) \
 	--tolerance-ps $(HANDOFF_TOLERANCE_PS) --tolerance-percent $(HANDOFF_TOLERANCE_PERCENT)
 
-# the top's equivalence ends with no answer (tools/equiv_handoff.mk), so it runs only on its own
-# as handoff-equiv-top
-HANDOFF_CHECKS := handoff-liberty-lane handoff-liberty-top handoff-lef handoff-equiv-lane
+HANDOFF_CHECKS := handoff-liberty-lane handoff-liberty-top handoff-lef handoff-equiv-lane handoff-equiv-top
 
-.PHONY: handoff-checks handoff-checks-bad $(HANDOFF_CHECKS) handoff-timing-lane handoff-timing-top
+.PHONY: handoff-checks handoff-checks-bad $(HANDOFF_CHECKS) handoff-equiv-top-bad handoff-timing-lane handoff-timing-top
 
 handoff-checks:
 	@failed=""; for check in $(HANDOFF_CHECKS); do \
@@ -74,8 +72,12 @@ handoff-lef:
 handoff-equiv-lane:
 	$(call handoff_lane_equiv,$(HANDOFF_CHECKS_DIR)/equiv/lane,$(HANDOFF_LANE_NETLIST))
 
+# another netlist and RTL, such as an ECO's, go in through HANDOFF_TOP_NETLIST, HANDOFF_TOP_RTL
+# and HANDOFF_TOP_EQUIV_DIR
+HANDOFF_TOP_EQUIV_DIR = $(HANDOFF_CHECKS_DIR)/equiv/top
+
 handoff-equiv-top:
-	$(call handoff_top_equiv,$(HANDOFF_CHECKS_DIR)/equiv/top,$(HANDOFF_TOP_NETLIST),$(HANDOFF_TOP_RTL))
+	$(call handoff_top_equiv,$(HANDOFF_TOP_EQUIV_DIR),$(HANDOFF_TOP_NETLIST),$(HANDOFF_TOP_RTL))
 
 # each check once on a bad input made from the current views, which it must fail; the timing
 # comparisons read the runs of handoff-checks, and the outputs stay in build/handoff_checks/bad
@@ -137,5 +139,13 @@ handoff-checks-bad:
 		_1372_ AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R
 	$(call handoff_bad,equiv_lane_gate,$(handoff_submake) handoff-equiv-lane \
 		HANDOFF_CHECKS_DIR=$(HANDOFF_BAD) HANDOFF_LANE_NETLIST=$(HANDOFF_BAD)/rast_lane.v)
+	@$(handoff_submake) handoff-equiv-top-bad
 	rm -f $(HANDOFF_BAD)/*.def
 	@echo "hand-off checks: every bad input failed"
+
+# the top's netlist with the inputs A1 and B swapped on the AO21 gate before u_ring.chain_out_data[0]
+handoff-equiv-top-bad:
+	@mkdir -p $(HANDOFF_BAD)
+	$(PYTHON) scripts/bad_views.py swap-pins $(HANDOFF_TOP_NETLIST) $(HANDOFF_BAD)/rast_top.v _28902_ A1 B
+	$(call handoff_bad,equiv_top_pins,$(handoff_submake) handoff-equiv-top \
+		HANDOFF_CHECKS_DIR=$(HANDOFF_BAD) HANDOFF_TOP_NETLIST=$(HANDOFF_BAD)/rast_top.v)

@@ -75,15 +75,14 @@ passed, 0 failed, in 21 minutes.
   Liberty within 2.0 ps and the top's within 8.75 ps of the timing runs, the
   LEF against the DEF at both levels, and the lane's hand-off netlist proved
   equal to its RTL. Each check fails on a bad input (`make handoff-checks-bad`).
+- The top's hand-off netlist proved equal to its RTL, with the lanes and
+  memories as boxes, in two steps through a synthesis of the same RTL
+  (`make handoff-equiv-top`, 28 s on the release build). It ran on its own
+  after the release's `make signoff` and is now part of `make handoff-checks`.
 - The Python model installs from `model/` with its own tests.
 
 ### Open
 
-- The top's hand-off netlist has no equivalence answer: the proof ends with
-  no result within its budget (`make handoff-equiv-top`, run on its own). The
-  lane's is proved. At the top, sign-off compares the synthesized netlist with
-  the RTL (255 of 23,964 points rest on 20,000 random cycles, the rest are
-  proved) and proves the final netlist equal to the synthesized one.
 - Mutant survivor, a listed miss: the `!test_mode` term of the lane ring node's
   crossed reset has no effect at any port under the specified reset lengths
   (lane +test=test_mode and top +test=reset_min were tried).
