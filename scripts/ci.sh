@@ -24,6 +24,7 @@ step() {
 step model python3 -m pytest -q model/tests
 step lane_function signoff run signoff/rast_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_lane_function
 step top_function signoff run signoff/rast_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
+step eco1_function bash -c 'make eco1-sources && signoff run signoff/rast_top_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1_function'
 step lane_flow make check-lane
 step lane_equivalence make equiv-lane
 step lane_early signoff run signoff/rast_lane.toml --early build/rast_lane/7_place.def --out build/signoff/ci_lane_early
