@@ -67,13 +67,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=directed",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random +seed=1 +then=drained_clear",
+      "+test=random +seed=2 +then=drained_release",
       "+test=lane_sweep",
-      "+test=pixlink",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=reset_min +seed=1",
+      "+test=pixlink +then=drained_pixlink",
+      "+test=reset_core +then=drained_fill",
+      "+test=reset_ring +then=drained_resets",
+      "+test=reset_min +seed=1 +then=drained_first",
       "+test=ring",
       "+test=ring_align +seed=3",
       "+test=workload_capsule",
