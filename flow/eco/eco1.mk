@@ -8,6 +8,8 @@ ECO1_PATCHES := eco/eco1/rtl.patch $(wildcard eco/eco1/tb.patch)
 ECO1_RTL := $(patsubst $(RTL_DIR)/%,$(ECO1_SRC)/rtl/%,$(TOP_RTL))
 
 ECO1_SOURCES_KEY := $(call hash,$(sort $(wildcard rtl/*/*.sv tb/*.sv tb/models/*.v)) $(ECO1_PATCHES),)
+# the layout follows the RTL and its patch alone, so a bench change redoes no stage
+ECO1_RTL_KEY := $(call hash,$(sort $(wildcard rtl/*/*.sv)) eco/eco1/rtl.patch,)
 
 # patched copy of rtl/ and tb/
 $(ECO1_DIR)/.sources.$(ECO1_SOURCES_KEY):
@@ -21,7 +23,7 @@ $(ECO1_DIR)/.sources.$(ECO1_SOURCES_KEY):
 eco1-sources: $(ECO1_DIR)/.sources.$(ECO1_SOURCES_KEY)
 
 # stage keys
-ECO1_SYNTH_KEY := $(call hash,tools/synth_top.tcl $(TOP_SDC),$(ECO1_SOURCES_KEY) $(TOOL_VERSIONS) $(VIEW_KEY))
+ECO1_SYNTH_KEY := $(call hash,tools/synth_top.tcl $(TOP_SDC),$(ECO1_RTL_KEY) $(TOOL_VERSIONS) $(VIEW_KEY))
 
 # $(1) stage, $(2) command
 define run_eco1_stage
@@ -143,4 +145,4 @@ ECO1_HANDOFF_VARS := HANDOFF_CHECKS_DIR=build/handoff_checks/eco1 HANDOFF_TOP_LI
 	HANDOFF_TOP_SPEF=$(ECO1_DIR)/final.spef HANDOFF_TOP_RTL='$(ECO1_RTL)'
 
 eco1-handoff-checks:
-	$(MAKE) --no-print-directory handoff-liberty-top handoff-lef $(ECO1_HANDOFF_VARS)
+	$(MAKE) --no-print-directory handoff-liberty-top handoff-lef handoff-equiv-top $(ECO1_HANDOFF_VARS)
