@@ -460,7 +460,8 @@ last core reset. After one reset alone the two copies can differ.
      - refused while a release is in flight. Otherwise the hold is set as the
        data word passes the entry node, and taken is set as the header passes
        the exit node. Refused at the exit, with no effect, if the data word had
-       not passed the entry node
+       not passed the entry node. If the hold is already set, the write is
+       taken and changes nothing
    * - write CONTROL with bit 0 = 0 (a release)
      - exit
      - refused at the entry while a release is in flight. Refused at the
@@ -482,6 +483,130 @@ The entry node sets blocked on a lane write (node 0 to 15 or 31) while the hold
 is clear, while stopped is not seen, or while a release is in flight. A release
 is in flight from the cycle its data word passes the entry node until its
 header passes the exit node.
+
+Write handshake
+~~~~~~~~~~~~~~~
+
+A lane write or a CLEAR_COLOR write that a node takes reaches its core-domain
+register through the node's handshake. Let d be the ring cycle in which the
+data word is at the node's ring input, which is the lane's ``ring_in`` for a
+lane and the top's ``ring_in`` for CLEAR_COLOR. The request rises at R, the
+rising edge of ``ring_clk`` that starts ring cycle d + 2, and the handshake
+then runs as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Step
+     - Clock
+     - Edge
+   * - request rises
+     - ``ring_clk``
+     - R, the start of ring cycle d + 2
+   * - register written, acknowledge rises (W)
+     - ``clk``
+     - third rising edge after R, or the fourth if the first synchronizer flop
+       resolves late
+   * - request falls
+     - ``ring_clk``
+     - third rising edge after the acknowledge rises
+   * - acknowledge falls
+     - ``clk``
+     - third rising edge after the request falls, or the fourth
+   * - handshake closed
+     - ``ring_clk``
+     - second rising edge after the acknowledge falls
+
+Each pass through the core side ends within four ``clk`` periods (3.56 ns),
+which is less than one ring period, so it always ends before the next ring edge.
+At the specified periods the handshake is therefore open for exactly five ring
+cycles, d + 2 to d + 6, at any phase of the two clocks. With other periods it
+is open for at most 2n + 3 ring cycles, where n is four ``clk`` periods divided
+by the ring period and rounded up.
+
+A header at the node's ring input in ring cycle d + 1 to d + 5 finds the
+handshake open. A write to the node is then refused, and a lane node sets busy
+on every packet. A header in cycle d + 6 or later finds it closed. A driver that
+leaves at least five idle ring cycles between a write's data word and the next
+header to the same node therefore never has that write refused for an open
+handshake. The gaps are kept through the ring, so the rule holds at the top's
+``ring_in`` for lane writes, for CLEAR_COLOR writes and for a release, whose
+header must find every lane's handshake closed.
+
+A reset never keeps a handshake open longer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset while open
+     - Handshake
+   * - ``rst_n``
+     - closed within one ``clk`` period and three ring periods after
+       ``rst_n`` falls at the lane's pin (at the top, after the core domain's
+       distributed reset is asserted), and no later than without the reset.
+       Writes are refused without busy while the node sees the core in reset,
+       and taken afterwards
+   * - ``ring_rst_n``
+     - closed before a reset of the minimum length ends, so the first write
+       that the ring takes after the reset is not refused for it
+
+Profile write timing
+~~~~~~~~~~~~~~~~~~~~
+
+A lane's profile register takes its new value at the write edge W of the table
+above. The profile stage reads the registers in two cycles, counted from the
+cycle c in which the request is at the lane's inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Request in cycle c
+     - Breakpoints compared
+     - Chosen segment's breakpoint, slope and value read
+   * - capsule
+     - c + 24
+     - c + 25
+   * - quadratic
+     - c + 45
+     - c + 46
+
+The breakpoint compare is the first stage to read the registers. A read in a
+cycle that starts at or after W sees the new value, and an earlier read sees
+the old one. A request uses the new profile in full when its compare cycle
+starts at or after W, and the old profile in full when its segment cycle starts
+before W. The one request in between chooses its segment with the old
+breakpoints and reads that segment's breakpoint, slope and value from the new
+registers. After a write to an odd address (val[j]) this gives the new
+coverage. After a write to an even address (brk[j] and slp[j]) it can give a
+coverage of neither profile when the new breakpoint moves across the request's
+distance.
+
+Taking r as the last ``clk`` cycle that starts before R, W starts cycle r + 3,
+or r + 4 when the first synchronizer flop resolves late. The requests on either
+side of the write are then as follows, with the late case in parentheses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Request
+     - New profile in full from cycle
+     - Old profile in full up to cycle
+   * - capsule
+     - r - 21 (r - 20)
+     - r - 23 (r - 22)
+   * - quadratic
+     - r - 42 (r - 41)
+     - r - 44 (r - 43)
+
+At the top no request meets a profile write. A lane write is taken only while
+stopped is seen, when no request is in flight in any lane, and a release is
+taken only once every lane's handshake has closed, which is after W. The
+dispatcher sends the next request only after the core sees the release, so
+every request of a path that starts after a taken release uses the new value.
 
 
 Where requests meet
@@ -536,15 +661,24 @@ Where requests meet
    * - Either reset while a handshake is open
      - the write is made once or not at all. No write is made after a reset
        without a new packet
-   * - Two writes to one node in consecutive packets
-     - the handshake stays open for at least four ring cycles, so the second
-       write is refused and the register holds the first value until the
-       second is sent again
+   * - Write to a node whose header comes 1 to 5 ring cycles after the data
+       word of a write that the node took
+     - refused, with busy set by a lane node, and the register holds the
+       first value until the second is sent again. From 6 ring cycles on it is
+       taken
    * - Release while a lane's handshake is open
      - refused at the exit node, the hold stays set. Sent again, it is taken
-       once every handshake has closed
+       once every handshake has closed. A release whose header comes 6 or
+       more ring cycles after the last lane write's data word is not refused
+       for an open handshake
+   * - Hold set while the hold is set, before or after stopped is seen
+     - taken, no effect. Stopped is reported as it would be without the
+       write, and lane and CLEAR_COLOR writes right behind it are handled as
+       before
    * - Hold set or second release behind a release in flight
-     - refused at the entry node
+     - refused at the entry node. The hold keeps its state until the release
+       reaches the exit node, which clears it or, if it refuses the release,
+       leaves it set with stopped still seen
    * - CONTROL write whose data word enters more than 32 ring cycles after
        its header, with or without other packets before or after it
      - refused at the exit node, no effect. The data word is ignored, and the
