@@ -40,6 +40,7 @@
       "+test=reset_ring",
       "+test=reset_handshake",
       "+test=profile_timing",
+      "+test=profile_reads",
       "+test=test_mode"
     ]
   },

@@ -31,6 +31,18 @@ module rast_lane_tb;
   localparam int TIMED_REQUESTS = 80;
   localparam int TIMED_DELTA = 256;
 
+  // profile reads: a capsule request in cycle c compares the breakpoints in cycle c + 24 and reads its
+  // segment in c + 25, and a write lands at the third clk edge after the ring side raises its request
+  localparam int COMPARE_CYCLE = 24;
+  localparam int SEGMENT_CYCLE = 25;
+  localparam int WRITE_EDGE = 3;
+  localparam int READ_WRITES = 4;
+  localparam int READ_AFTER_CYCLES = 10;
+
+  // a write's handshake is open for this many ring cycles from the one after its data word
+  localparam int HANDSHAKE_CYCLES = 5;
+  localparam int WINDOW_PROBES = 6;
+
   real period_ns = 0.8889;
   string test_name = "random_a";
   string case_name = "";
@@ -93,6 +105,17 @@ module rast_lane_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  // the cycle that each rising edge begins
+  realtime clk_rise_ns = 0.0;
+  realtime clk_period_seen = 0.0;
+  int rise_cycle = 0;
+
+  always @(posedge clk) begin
+    clk_period_seen = $realtime - clk_rise_ns;
+    clk_rise_ns = $realtime;
+    rise_cycle = cycle + 1;
+  end
+
   // vectors
   logic [219:0] requests [MAX_REQUESTS];
   logic [8:0] expected [MAX_REQUESTS];
@@ -117,6 +140,23 @@ module rast_lane_tb;
   bit ring_checking = 1'b0;
   realtime reset_fall_ns = 0.0;
   realtime reset_rise_ns = 0.0;
+
+  // profile reads around one write
+  logic signed [15:0] read_breakpoint [16];
+  logic signed [15:0] read_slope [16];
+  logic [15:0] read_value [16];
+  int read_address = 0;
+  logic [31:0] read_word = '0;
+  int read_distance = 0;
+  int read_issue [int];
+  bit read_quad [int];
+  int read_target [int];
+  realtime read_request_ns = 0.0;
+  bit read_watch = 1'b0;
+  int read_edges = 0;
+  int write_cycle = -1;
+  bit write_edge_close = 1'b0;
+  int read_seen [2][2][3];
 
   always @(negedge rst_n) reset_fall_ns = $realtime;
   always @(posedge rst_n) reset_rise_ns = $realtime;
@@ -188,6 +228,84 @@ module rast_lane_tb;
     if (request_watch && first_sample < 0 && $realtime >= request_time - 0.001) first_sample = cycle + 1;
   end
 
+  // A clk edge within 0.5 ps of the request edge may or may not capture it, so the write may then
+  // land one edge earlier.
+  always @(posedge clk) begin
+    if (read_watch && write_cycle < 0) begin
+      if ($realtime > read_request_ns + 0.0005) begin
+        read_edges++;
+        if (read_edges == WRITE_EDGE) write_cycle = cycle + 1;
+      end else if ($realtime > read_request_ns - 0.0005) begin
+        write_edge_close = 1'b1;
+      end
+    end
+  end
+
+  function automatic logic signed [15:0] read_bp(input int segment, input bit fresh);
+    if (fresh && read_address == 2 * segment) return read_word[15:0];
+    return read_breakpoint[segment];
+  endfunction
+
+  function automatic logic signed [15:0] read_slp(input int segment, input bit fresh);
+    if (fresh && read_address == 2 * segment) return read_word[31:16];
+    return read_slope[segment];
+  endfunction
+
+  function automatic logic [15:0] read_val(input int segment, input bit fresh);
+    if (fresh && read_address == 2 * segment + 1) return read_word[15:0];
+    return read_value[segment];
+  endfunction
+
+  // coverage with the segment chosen from one profile and its registers read from another
+  function automatic int read_cov(input bit compare_new, input bit segment_new);
+    int segment = 0;
+    longint offset;
+    longint delta;
+    longint level;
+    longint rounded;
+    for (int j = 1; j < 16; j++) begin
+      if (int'(read_bp(j, compare_new)) <= read_distance) segment = j;
+    end
+    offset = longint'(read_distance) - longint'(read_bp(segment, segment_new));
+    delta = offset < 0 ? 0 : offset > 65535 ? 65535 : offset;
+    level = longint'(read_val(segment, segment_new)) + ((longint'(read_slp(segment, segment_new)) * delta) >>> 6);
+    rounded = (level + 128) >>> 8;
+    return rounded < 0 ? 0 : rounded > 255 ? 255 : int'(rounded);
+  endfunction
+
+  function automatic void check_read();
+    int issue = read_issue[cycle];
+    bit quad = read_quad[cycle];
+    int late = quad ? THIRD_PASS_CYCLES : 0;
+    int old_cov;
+    int mixed_cov;
+    int new_cov;
+    int wanted [2];
+    int landed;
+    string kinds [2] = '{"capsule", "quadratic"};
+    read_distance = read_target[cycle];
+    old_cov = read_cov(1'b0, 1'b0);
+    mixed_cov = read_cov(1'b0, 1'b1);
+    new_cov = read_cov(1'b1, 1'b1);
+    for (int k = 0; k < 2; k++) begin
+      landed = write_cycle < 0 ? -1 : write_cycle - k;
+      wanted[k] = read_cov(landed >= 0 && issue + COMPARE_CYCLE + late >= landed,
+                           landed >= 0 && issue + SEGMENT_CYCLE + late >= landed);
+    end
+    if (!write_edge_close) wanted[1] = wanted[0];
+    if (cov_valid !== 1'b1) begin
+      fail($sformatf("read request at cycle %0d: no result", issue));
+    end else if (cov !== wanted[0][7:0] && cov !== wanted[1][7:0]) begin
+      fail($sformatf("%s request at cycle %0d, write of address %0d landing at cycle %0d: cov %0d, expected %0d (old %0d, mixed %0d, new %0d)",
+                     kinds[quad], issue, read_address, write_cycle, cov, wanted[0], old_cov, mixed_cov, new_cov));
+    end else if (read_address >= 0) begin
+      read_seen[quad][read_address % 2][cov == old_cov[7:0] ? 0 : cov == new_cov[7:0] ? 2 : 1]++;
+    end
+    read_issue.delete(cycle);
+    read_quad.delete(cycle);
+    read_target.delete(cycle);
+  endfunction
+
   // A request around a profile write reads the old or the new value, and the old one while the
   // register cannot yet have been written.
   function automatic void check_timed();
@@ -214,6 +332,8 @@ module rast_lane_tb;
       if (pending_cov.exists(cycle)) begin
         if (pending_new.exists(cycle)) begin
           check_timed();
+        end else if (read_issue.exists(cycle)) begin
+          check_read();
         end else if (cov_valid !== 1'b1) begin
           fail($sformatf("%s request %0d: no result", case_name, pending_request[cycle]));
         end else if (cov !== pending_cov[cycle][7:0]) begin
@@ -516,6 +636,8 @@ module rast_lane_tb;
     untaken_write(ring_header(0, 3, 4, 0), "read of another lane");
     untaken_write(ring_header(0, own_index(), 40, 0), "read outside the profile");
 
+    handshake_window();
+
     // reads of own registers are answered, data unchanged
     wait_idle();
     headers[0] = ring_header(0, own_index(), 11, 0);
@@ -681,6 +803,10 @@ module rast_lane_tb;
     for (int offset = 0; offset < 40; offset++) interrupted_write(offset % PROFILE_WORDS, offset, -1);
     for (int offset = 0; offset < 10; offset++) interrupted_write((offset * 7) % PROFILE_WORDS, -1, offset);
     for (int offset = 0; offset < 6; offset++) interrupted_write((offset * 5) % PROFILE_WORDS, 4 * offset, offset);
+    for (int delay = 0; delay < 30; delay += 3) begin
+      for (int odd = 0; odd < 2; odd++) core_reset_window(delay, odd[0]);
+    end
+    for (int delay = 0; delay <= HANDSHAKE_CYCLES; delay++) ring_reset_window(delay);
     wait_idle();
     run_requests(0, request_count, 0, -1);
   endtask
@@ -810,6 +936,253 @@ module rast_lane_tb;
     check_timed_profile();
   endtask
 
+  // profile reads around a write
+  function automatic logic [212:0] read_request(input int column, input int row);
+    logic [212:0] data = '0;
+    data[79:64] = 16'((4 * column + int'(lane_x)) * 32 + 16);
+    data[95:80] = 16'((4 * row + int'(lane_y)) * 32 + 16);
+    data[205:190] = 16'(-read_distance);
+    data[209:206] = 4'(column);
+    data[212:210] = 3'(row);
+    return data;
+  endfunction
+
+  function automatic logic [31:0] read_profile_word(input int address);
+    int segment = address / 2;
+    if (address % 2 == 0) return {read_slope[segment], read_breakpoint[segment]};
+    return {16'h0000, read_value[segment]};
+  endfunction
+
+  task automatic drive_read(input logic [212:0] data, input bit quad);
+    int due = cycle + (quad ? QUAD_LATENCY : CAPSULE_LATENCY);
+    eval_valid = 1'b1;
+    eval_quad = quad;
+    eval_data = data;
+    pending_cov[due] = 0;
+    pending_request[due] = -1;
+    read_issue[due] = cycle;
+    read_quad[due] = quad;
+    read_target[due] = read_distance;
+  endtask
+
+  // the cycle that begins at the write edge, for a request edge in the future
+  function automatic int predict_write_cycle(input realtime request_ns);
+    realtime edge_ns = clk_rise_ns;
+    int ahead = 0;
+    while (edge_ns <= request_ns + 0.0005) begin
+      edge_ns += clk_period_seen;
+      ahead++;
+    end
+    return rise_cycle + ahead + WRITE_EDGE - 1;
+  endfunction
+
+  // every profile read of both kinds with no write in flight
+  task automatic check_read_profile();
+    for (int quad = 0; quad < 2; quad++) begin
+      for (int segment = 0; segment < 16; segment++) begin
+        read_distance = int'(read_breakpoint[segment]) + TIMED_DELTA;
+        repeat (quad ? 3 : 1) @(negedge clk);
+        drive_read(read_request($urandom_range(15), $urandom_range(7)), quad[0]);
+        @(negedge clk);
+        drive_idle();
+      end
+    end
+    drain();
+  endtask
+
+  // Requests of one kind run across one write, each checked against the stage that reads it. The
+  // quadratics are placed so that one of them compares just before the predicted write edge.
+  task automatic read_write(input bit quad, input int address);
+    int segment = address / 2;
+    int lead = $urandom_range(16, 12);
+    int predicted;
+    int boundary;
+    int first;
+    int last;
+    logic [212:0] data;
+    logic [31:0] header;
+    logic [31:0] original;
+    logic [2:0] status;
+    read_address = address;
+    read_distance = int'(read_breakpoint[segment]) + TIMED_DELTA;
+    original = read_profile_word(address);
+    if (address % 2 == 0) read_word = {read_slope[segment] + 16'sh0200, read_breakpoint[segment] + 16'sh0200};
+    else read_word = {16'h0000, read_value[segment] + 16'h3000};
+    if (read_cov(1'b0, 1'b0) == read_cov(1'b1, 1'b1) ||
+        (address % 2 == 0 && (read_cov(1'b0, 1'b1) == read_cov(1'b0, 1'b0) || read_cov(1'b0, 1'b1) == read_cov(1'b1, 1'b1))))
+      fail($sformatf("write of address %0d gives no distinct results", address));
+    data = read_request($urandom_range(15), $urandom_range(7));
+    header = ring_header(1, $urandom_range(1) ? NODE_ALL : own_index(), address, 0);
+    wait_idle();
+    drain();
+    read_watch = 1'b0;
+    write_cycle = -1;
+    read_edges = 0;
+    write_edge_close = 1'b0;
+
+    @(negedge ring_clk);
+    predicted = predict_write_cycle($realtime + (lead + 2) * RING_PERIOD_NS + 1.5 * RING_PERIOD_NS);
+    boundary = predicted - SEGMENT_CYCLE - (quad ? THIRD_PASS_CYCLES : 0);
+    first = quad ? boundary - 3 * ((boundary - cycle - 2) / 3) : boundary - 15;
+    last = predicted - READ_AFTER_CYCLES;
+    fork
+      begin
+        forever begin
+          @(negedge clk);
+          if (cycle > last) break;
+          if (cycle >= first && (cycle - first) % (quad ? 3 : 1) == 0) drive_read(data, quad);
+          else drive_idle();
+        end
+        drive_idle();
+      end
+      begin
+        ring_idle(lead);
+        ring_word(header);
+        ring_word(read_word);
+        read_request_ns = $realtime + 1.5 * RING_PERIOD_NS;
+        read_watch = 1'b1;
+        ring_idle(1);
+        ring_answer(header, read_word, status);
+        expect_status(status, 3'b001, $sformatf("write of address %0d", address));
+      end
+    join
+    drain();
+    read_watch = 1'b0;
+    if (write_cycle < 0) fail($sformatf("write of address %0d never reached its write edge", address));
+
+    // the register written back
+    read_word = original;
+    write_register(own_index(), address, original);
+    wait_idle();
+  endtask
+
+  task automatic run_profile_reads();
+    string kinds [2] = '{"capsule", "quadratic"};
+    string targets [2] = '{"breakpoint", "value"};
+    string outcomes [3] = '{"old", "mixed", "new"};
+    set_strap(4'($urandom_range(15)));
+    for (int segment = 0; segment < 16; segment++) begin
+      read_breakpoint[segment] = 16'(-1024 - 2048 * (15 - segment));
+      read_slope[segment] = 16'sh0400;
+      read_value[segment] = 16'(2048 * (segment + 2));
+    end
+    read_address = -1;
+    for (int address = 0; address < PROFILE_WORDS; address++) write_register(own_index(), address, read_profile_word(address));
+    wait_idle();
+    check_read_profile();
+    for (int quad = 0; quad < 2; quad++) begin
+      for (int n = 0; n < 2 * READ_WRITES; n++) begin
+        read_write(quad[0], n % 2 == 0 ? 2 * $urandom_range(15, 1) : 2 * $urandom_range(15) + 1);
+      end
+    end
+    read_address = -1;
+    check_read_profile();
+
+    // every outcome seen: a breakpoint write gives old, mixed and new, a value write old and new
+    for (int quad = 0; quad < 2; quad++) begin
+      for (int odd = 0; odd < 2; odd++) begin
+        for (int outcome = 0; outcome < 3; outcome++) begin
+          if (!(odd && outcome == 1) && read_seen[quad][odd][outcome] == 0)
+            fail($sformatf("%s requests across %s writes never gave the %s result", kinds[quad], targets[odd], outcomes[outcome]));
+        end
+        $display("%s requests across %s writes: %0d old, %0d mixed, %0d new", kinds[quad], targets[odd],
+                 read_seen[quad][odd][0], read_seen[quad][odd][1], read_seen[quad][odd][2]);
+      end
+    end
+  endtask
+
+  // A second packet to the node whose header comes 1 to 5 ring cycles after a write's data word finds
+  // the handshake open: a write is refused and a read answered, both with busy.
+  task automatic handshake_window();
+    logic [2:0] status;
+    logic [31:0] first_header;
+    logic [31:0] second_header;
+    logic [31:0] second_data;
+    int first_address;
+    int second_address;
+    bit open;
+    logic [2:0] expected;
+    string second [2] = '{"write", "read"};
+    for (int gap = 1; gap <= HANDSHAKE_CYCLES + 2; gap++) begin
+      for (int read = 0; read < 2; read++) begin
+        open = gap <= HANDSHAKE_CYCLES;
+        first_address = $urandom_range(31);
+        second_address = $urandom_range(31);
+        first_header = ring_header(1, own_index(), first_address, 0);
+        second_header = ring_header(!read, $urandom_range(1) ? NODE_ALL : own_index(), second_address, 0);
+        second_data = read ? $urandom : profile[second_address][31:0];
+        wait_idle();
+        ring_send(first_header, profile[first_address][31:0], 0);
+        ring_idle(gap - 1);
+        ring_send(second_header, second_data, 0);
+        ring_idle(1);
+        ring_answer(first_header, profile[first_address][31:0], status);
+        expect_status(status, 3'b001, "write ahead of a second packet");
+        ring_answer(second_header, second_data, status);
+        if (!open) expected = 3'b001;
+        else expected = read ? 3'b101 : 3'b110;
+        expect_status(status, expected, $sformatf("%s %0d ring cycles after a write's data word", second[read], gap));
+      end
+    end
+  endtask
+
+  // A core reset at any point of an open handshake leaves busy clear from the sixth ring cycle after
+  // the data word, like a handshake left alone.
+  task automatic core_reset_window(input int delay, input bit odd);
+    logic [2:0] status;
+    logic [31:0] header;
+    logic [31:0] probe_header;
+    logic [31:0] probe_data [WINDOW_PROBES];
+    int address = $urandom_range(31);
+    header = ring_header(1, own_index(), address, 0);
+    probe_header = ring_header(0, own_index(), $urandom_range(31), 0);
+    foreach (probe_data[n]) probe_data[n] = $urandom;
+    wait_idle();
+    @(negedge ring_clk);
+    fork
+      begin
+        ring_drive(header);
+        ring_word(profile[address][31:0]);
+        if (odd) ring_idle(1);
+        foreach (probe_data[n]) ring_send(probe_header, probe_data[n], 0);
+        ring_idle(1);
+      end
+      begin
+        repeat (delay) @(negedge clk);
+        core_reset(core_reset_cycles, 1'b0);
+      end
+    join
+    ring_answer(header, profile[address][31:0], status);
+    if (status[TAKEN] && status[REFUSED]) fail($sformatf("write around a core reset: status %03b", status));
+    foreach (probe_data[n]) begin
+      ring_answer(probe_header, probe_data[n], status);
+      if (!status[TAKEN] || status[REFUSED]) fail($sformatf("read around a core reset: status %03b", status));
+      if (1 + 2 * n + odd > HANDSHAKE_CYCLES && status[BUSY])
+        fail($sformatf("busy %0d ring cycles after a write's data word, core reset %0d cycles in", 1 + 2 * n + odd, delay));
+    end
+  endtask
+
+  // A ring reset of the minimum length with a handshake open leaves it closed, so a write in the
+  // first cycle after it is taken without busy.
+  task automatic ring_reset_window(input int delay);
+    logic [2:0] status;
+    logic [31:0] header;
+    int address = $urandom_range(31);
+    header = ring_header(1, own_index(), address, 0);
+    wait_idle();
+    ring_word(header);
+    ring_word(profile[address][31:0]);
+    ring_idle(delay);
+    ring_reset(RING_RESET_CYCLES);
+    address = $urandom_range(31);
+    header = ring_header(1, own_index(), address, 0);
+    ring_drive(header);
+    ring_word(profile[address][31:0]);
+    ring_idle(1);
+    ring_answer(header, profile[address][31:0], status);
+    expect_status(status, 3'b001, $sformatf("write after a ring reset %0d ring cycles into a handshake", delay));
+  endtask
+
   // ring reset with idle inputs; whatever leaves the lane meanwhile is dropped
   task automatic quiet_ring_reset();
     @(negedge ring_clk);
@@ -901,6 +1274,7 @@ module rast_lane_tb;
       "reset_ring": run_reset_ring();
       "reset_handshake": run_reset_handshake();
       "profile_timing": run_profile_timing();
+      "profile_reads": run_profile_reads();
       "test_mode": run_test_mode();
       default: fail({"unknown test ", test_name});
     endcase

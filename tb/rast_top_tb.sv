@@ -26,6 +26,9 @@ module rast_top_tb;
   localparam int RING_WRITE_GAP = 10;
   localparam int RETRY_LIMIT = 40;
 
+  // a write's handshake is open for this many ring cycles from the one after its data word
+  localparam int HANDSHAKE_CYCLES = 5;
+
   // a CONTROL data word may trail its header by at most this many idle ring cycles
   localparam int CONTROL_GAP_LIMIT = 31;
   localparam int LONG_GAP = 300;
@@ -611,6 +614,13 @@ module rast_top_tb;
   task automatic ring_post(input bit write, input int node, input int address, input logic [31:0] data,
                            input bit untaken, output logic [31:0] id);
     ring_post_gap(write, node, address, data, untaken, 0, id);
+  endtask
+
+  // a packet whose header follows the previous word after this many idle ring cycles
+  task automatic ring_post_after(input bit write, input int node, input int address, input logic [31:0] data,
+                                 input bit untaken, input int idle, output logic [31:0] id);
+    ring_post_gap(write, node, address, data, untaken, 0, id);
+    ring_tx_wait[ring_tx_wait.size() - 2] = idle;
   endtask
 
   task automatic ring_wait(input logic [31:0] id, output logic [31:0] header, output logic [31:0] data,
@@ -1220,6 +1230,8 @@ module rast_top_tb;
     ring_wait(id, header, data);
     set_hold();
     expect_status(STATUS_STOPPED, 1'b0, "stopped in mid-path");
+    ring_check_write(NODE_TOP, TOP_CONTROL, 32'd1, 4'b0001, "hold set again in mid-path");
+    ring_check_read(NODE_TOP, TOP_STATUS, 32'd4, "STATUS after the hold was set again in mid-path");
     for (int write = 0; write < 4; write++) begin
       wait_ring_clocks($urandom_range(30, 1));
       ring_post(1'b1, NODE_ALL, INSIDE_ADDRESS + 2 * write, GARBAGE, 1'b1, id);
@@ -1323,6 +1335,9 @@ module rast_top_tb;
     send_case();
     wait_idle(limit);
 
+    hold_set_again();
+    handshake_window(limit);
+
     // back-to-back packets
     ring_post(1'b0, NODE_TOP, TOP_STATUS, '0, 1'b0, id);
     ring_post(1'b0, 5, INSIDE_ADDRESS, 32'h5a5a_0001, 1'b0, id);
@@ -1390,6 +1405,82 @@ module rast_top_tb;
     wait_idle(limit);
 
     run_control_gaps();
+  endtask
+
+  // a hold set while the hold is set is taken and changes nothing, and behind a release in flight it is refused
+  task automatic hold_set_again();
+    logic [31:0] id;
+    logic [31:0] second_id;
+    logic [31:0] third_id;
+    logic [31:0] data;
+    set_hold();
+    wait_stopped();
+
+    // stopped seen: the writes that it allows go on right behind
+    ring_post(1'b1, NODE_TOP, TOP_CONTROL, 32'd1, 1'b0, id);
+    ring_post(1'b1, NODE_TOP, TOP_CLEAR, clear_word[0], 1'b0, second_id);
+    ring_post(1'b1, NODE_ALL, INSIDE_ADDRESS, profile[INSIDE_ADDRESS], 1'b0, third_id);
+    ring_check(id, 4'b0001, "hold set again with stopped seen", data);
+    ring_check(second_id, 4'b0001, "CLEAR_COLOR write behind a second hold set", data);
+    ring_check(third_id, 4'b0001, "lane write behind a second hold set", data);
+    ring_check_read(NODE_TOP, TOP_STATUS, 32'd5, "STATUS after a second hold set");
+    ring_check_read(NODE_TOP, TOP_CONTROL, 32'd1, "CONTROL after a second hold set");
+
+    // a release refused for an open lane handshake, and a hold set right behind it
+    ring_post(1'b1, NODE_ALL, INSIDE_ADDRESS, profile[INSIDE_ADDRESS], 1'b0, id);
+    ring_post(1'b1, NODE_TOP, TOP_CONTROL, 32'd0, 1'b1, second_id);
+    ring_post(1'b1, NODE_TOP, TOP_CONTROL, 32'd1, 1'b1, third_id);
+    ring_check(id, 4'b0001, "lane write ahead of a release", data);
+    ring_check(second_id, 4'b0110, "release behind an open lane handshake", data);
+    ring_check(third_id, 4'b0110, "hold set behind a refused release", data);
+    ring_check_read(NODE_TOP, TOP_STATUS, 32'd5, "STATUS after a refused release and hold set");
+    ring_check_write(NODE_ALL, INSIDE_ADDRESS, profile[INSIDE_ADDRESS], 4'b0001, "lane write after a refused release");
+    release_hold();
+  endtask
+
+  // The next write to a node whose header comes 5 or 6 ring cycles after a write's data word, and a
+  // release as early as a lane handshake allows, with the case waiting to start on the new value.
+  task automatic handshake_window(input int limit);
+    logic [31:0] id;
+    logic [31:0] second_id;
+    logic [31:0] data;
+    bit open;
+    set_hold();
+    wait_stopped();
+    for (int gap = HANDSHAKE_CYCLES; gap <= HANDSHAKE_CYCLES + 1; gap++) begin
+      open = gap <= HANDSHAKE_CYCLES;
+      ring_post(1'b1, NODE_TOP, TOP_CLEAR, GARBAGE_COLOR, 1'b0, id);
+      ring_post_after(1'b1, NODE_TOP, TOP_CLEAR, clear_word[0], open, gap - 1, second_id);
+      ring_check(id, 4'b0001, "CLEAR_COLOR write ahead of another", data);
+      ring_check(second_id, open ? 4'b0010 : 4'b0001,
+                 $sformatf("CLEAR_COLOR write %0d ring cycles after another's data word", gap), data);
+      if (open)
+        ring_write_retry(NODE_TOP, TOP_CLEAR, clear_word[0]);
+      ring_check_read(NODE_TOP, TOP_CLEAR, clear_word[0], "CLEAR_COLOR read after two writes");
+
+      ring_post(1'b1, NODE_ALL, INSIDE_ADDRESS, GARBAGE, 1'b0, id);
+      ring_post_after(1'b1, NODE_ALL, INSIDE_ADDRESS, profile[INSIDE_ADDRESS], open, gap - 1, second_id);
+      ring_check(id, 4'b0001, "lane write ahead of another", data);
+      ring_check(second_id, open ? 4'b0110 : 4'b0001,
+                 $sformatf("lane write %0d ring cycles after another's data word", gap), data);
+      if (open)
+        ring_write_retry(NODE_ALL, INSIDE_ADDRESS, profile[INSIDE_ADDRESS]);
+    end
+
+    for (int gap = HANDSHAKE_CYCLES; gap <= HANDSHAKE_CYCLES + 1; gap++) begin
+      open = gap <= HANDSHAKE_CYCLES;
+      ring_write_retry(NODE_ALL, INSIDE_ADDRESS, GARBAGE);
+      wait_ring_clocks(RING_WRITE_GAP);
+      if (!open)
+        send_case();
+      ring_post(1'b1, NODE_ALL, INSIDE_ADDRESS, profile[INSIDE_ADDRESS], 1'b0, id);
+      ring_post_after(1'b1, NODE_TOP, TOP_CONTROL, 32'd0, open, gap - 1, second_id);
+      ring_check(id, 4'b0001, "lane write ahead of a release", data);
+      ring_check(second_id, open ? 4'b0110 : 4'b0001,
+                 $sformatf("release %0d ring cycles after a lane write's data word", gap), data);
+      expect_status(STATUS_HOLD, open, $sformatf("hold after a release %0d ring cycles behind a lane write", gap));
+    end
+    wait_idle(limit);
   endtask
 
   // ring reset alignment: one word offered at ring edge n after the release, from a random start
