@@ -1,6 +1,7 @@
+diff -ruN -x '*.orig' a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
 --- a/tb/rast_top_tb.sv
 +++ b/tb/rast_top_tb.sv
-@@ -53,6 +53,7 @@
+@@ -56,6 +56,7 @@
    localparam int STATUS_STOPPED = 0;
    localparam int STATUS_RESET = 1;
    localparam int STATUS_HOLD = 2;
@@ -8,7 +9,7 @@
    localparam int TAKEN = 0;
    localparam int REFUSED = 1;
    localparam int BUSY = 2;
-@@ -64,7 +65,24 @@
+@@ -67,7 +68,24 @@
    localparam logic [31:0] GARBAGE_COLOR = 32'hff13_57c9;
    localparam logic [31:0] SECOND_COLOR = 32'h8020_4060;
  
@@ -34,7 +35,7 @@
  
    typedef struct packed {
      logic [31:0] id;
-@@ -199,6 +217,30 @@
+@@ -202,6 +220,30 @@
    bit pix_waiting = 1'b0;
    logic [127:0] waiting_data = '0;
    logic waiting_last = 1'b0;
@@ -65,7 +66,7 @@
  
    logic [31:0] ring_tx [$];
    int ring_tx_wait [$];
-@@ -209,6 +251,7 @@
+@@ -212,6 +254,7 @@
    longint ring_latency = 0;
    bit ring_half = 1'b0;
    logic [31:0] ring_first_word = '0;
@@ -73,7 +74,7 @@
    bit ring_send_early = 1'b0;
    int ring_start_edge = RING_FIRST_EDGE;
    int ring_drop_edge = 0;
-@@ -234,6 +277,20 @@
+@@ -237,6 +280,20 @@
      if (!core_reset_n_seen) begin
        core_low_edges++;
        core_high_edges = 0;
@@ -94,7 +95,7 @@
      end else begin
        core_low_edges = 0;
        core_high_edges++;
-@@ -252,6 +309,8 @@
+@@ -255,6 +312,8 @@
    end
  
    function automatic bit choose_ready();
@@ -103,7 +104,7 @@
      if (ready_low_cycles > 0) begin
        ready_low_cycles--;
        return 1'b0;
-@@ -260,6 +319,7 @@
+@@ -263,6 +322,7 @@
        READY_RANDOM: return $urandom_range(99) < ready_percent;
        READY_PULSE: return cycle % longint'(pulse_interval) == 0;
        READY_REACTIVE: return reactive_seen;
@@ -111,7 +112,7 @@
        default: return 1'b1;
      endcase
    endfunction
-@@ -285,6 +345,8 @@
+@@ -288,6 +348,8 @@
        hold_low_beat = -1;
      end
      beat++;
@@ -120,7 +121,7 @@
      if (beat == TILE_BEATS) begin
        if (mismatches > tile_mismatch_mark)
          $display("case %s tile %0d: %0d beats mismatched", case_name, expect_tile[0], mismatches - tile_mismatch_mark);
-@@ -300,6 +362,7 @@
+@@ -303,6 +365,7 @@
    always @(negedge clk) begin : core_side
      bit ready;
      bit next_valid;
@@ -128,7 +129,7 @@
      cycle++;
  
      // reset checks and flush
-@@ -321,6 +384,13 @@
+@@ -324,6 +387,13 @@
      end
      if (core_reset_n_seen)
        core_flushed = 1'b0;
@@ -142,7 +143,7 @@
      if (core_armed && core_reset_n_seen && core_high_edges < FILL_CYCLES && seg_ready)
        fail("seg_ready high before the clear fill can have ended");
  
-@@ -355,6 +425,21 @@
+@@ -358,6 +428,21 @@
      end
      ready = choose_ready();
      pix_ready <= ready;
@@ -164,7 +165,7 @@
      if (core_armed && !(!core_reset_n_seen && core_low_edges >= PORT_RESET_EDGES) && pix_valid) begin
        if (expect_tile.size() == 0)
          fail("pix_valid offered with no tile expected");
-@@ -396,7 +481,7 @@
+@@ -399,7 +484,7 @@
        fail($sformatf("ring answer %h acted on a write to STATUS", header));
      if (!(node == NODE_TOP && !write && addressed) && data !== sent.data)
        fail($sformatf("ring answer to packet %h changed its data from %h to %h", sent.header, sent.data, data));
@@ -173,7 +174,7 @@
        fail($sformatf("STATUS read %h has reserved bits set", data));
      if (node == NODE_TOP && !write && address == TOP_CONTROL && data[31:1] != 0)
        fail($sformatf("CONTROL read %h has reserved bits set", data));
-@@ -404,9 +489,117 @@
+@@ -407,9 +492,117 @@
        fail($sformatf("ring write %h %h was taken while it must be blocked or refused", sent.header, sent.data));
    endfunction
  
@@ -291,7 +292,7 @@
      ring_cycle++;
      if (!ring_reset_n_seen) begin
        if (ring_low_edges >= RING_PORT_RESET_EDGES) begin
-@@ -420,6 +613,11 @@
+@@ -423,6 +616,11 @@
        ring_flight.delete();
        ring_half = 1'b0;
        ring_first_sent_edge = 0;
@@ -303,7 +304,7 @@
  
        // junk during the reset, or the word for the first edge if the pin rises before the next one
        if (ring_drop_edge == 1) begin
-@@ -434,7 +632,8 @@
+@@ -437,7 +635,8 @@
          if (ring_flight.size() == 0 || ring_sent_cycles.size() == 0) begin
            fail($sformatf("ring word %h came out with no packet sent", ring_out_data));
          end else begin
@@ -313,7 +314,7 @@
            if (ring_latency == 0 && latency < longint'(RING_MIN_LATENCY))
              fail($sformatf("ring word came out after %0d ring cycles", latency));
            else if (ring_latency == 0)
-@@ -443,13 +642,15 @@
+@@ -446,13 +645,15 @@
              fail($sformatf("ring latency changed from %0d to %0d cycles", ring_latency, latency));
            if (!ring_half) begin
              ring_first_word = ring_out_data;
@@ -330,7 +331,17 @@
                void'(ring_answers.pop_front());
            end
          end
-@@ -788,6 +989,16 @@
+@@ -656,6 +857,9 @@
+     logic [31:0] data;
+     ring_post(1'b0, node, address, $urandom(), 1'b0, id);
+     ring_check(id, 4'b0001, what, data);
++    // STATUS bit 3 is judged for every read by check_drained
++    if (node == NODE_TOP && address == TOP_STATUS)
++      data[3] = expected[3];
+     if (node == NODE_TOP && data !== expected)
+       fail($sformatf("%s reads %h, %h expected", what, data, expected));
+   endtask
+@@ -798,6 +1002,16 @@
      end
    end
  
@@ -347,7 +358,7 @@
    // resets; a random edge is kept off the rising clock edges so the bench counts what the synchronizers see
    task automatic clear_core_edge();
      if ($realtime - last_clk_rise < 0.02 || $realtime - last_clk_rise > period_ns - 0.02)
-@@ -1689,6 +1900,503 @@
+@@ -1780,6 +1994,503 @@
      wait_idle(10000);
    endtask
  
@@ -851,7 +862,7 @@
    task automatic run_workload(input string name);
      real rate;
      longint span;
-@@ -1708,16 +2416,7 @@
+@@ -1799,16 +2510,7 @@
      $display("FIGURE %s %0.2f", figure, rate);
    endtask
  
@@ -869,7 +880,7 @@
      if (test == "directed")
        run_directed();
      else if (test == "random")
-@@ -1738,10 +2437,38 @@
+@@ -1829,10 +2531,38 @@
        run_ring_align("random");
      else if (test == "workload_capsule" || test == "workload_quad")
        run_workload(test);

@@ -15,7 +15,7 @@ ECO1_RTL_KEY := $(call hash,$(sort $(wildcard rtl/*/*.sv)) eco/eco1/rtl.patch,)
 $(ECO1_DIR)/.sources.$(ECO1_SOURCES_KEY):
 	@rm -rf $(ECO1_SRC) $(ECO1_DIR)/.sources.* && mkdir -p $(ECO1_SRC)
 	cp -r rtl tb $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; done
+	for patch in $(ECO1_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || exit 1; done
 	@touch $@
 
 .PHONY: eco1-sources
