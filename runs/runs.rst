@@ -163,3 +163,12 @@ clocks until a tree is built. Area is the placed standard-cell area.
      - n/a
      - n/a
      - proved in 28 s (no answer after 516 s before)
+   * - `lane-drc-draws <2026-12-26-lane-drc-draws.rst>`_
+     - lane, top
+     - sign-off's drc with --seed 1 to 13 on the released lane
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - lane 91 of 91 windows over all draws; top 942 of 2,415 over three draws

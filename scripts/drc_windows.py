@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+"""usage: drc_windows.py LAYOUT.gds RUN_FOLDER... (sign-off output folders of drc runs on that layout, in draw order)"""
+import argparse
+import glob
+import hashlib
+import json
+import math
+import os
+import re
+import sys
+
+import klayout.db as db
+import numpy as np
+
+# sign-off's ASAP7 drc splits the die into windows of at most this size, in um
+WINDOW_UM = 10
+
+# a cut holds whole shapes out to 0.6 um past its window, so only small shapes tell where it lies
+SMALL_UM = 1.0
+REACH_UM = 0.6 + SMALL_UM / 2 + 0.1
+
+# the cut also holds the nearest tap cell, which may lie outside the window
+HELD_SHARE = 0.95
+
+
+class CountError(Exception):
+    pass
+
+
+def grid(layout_path):
+    layout = db.Layout()
+    layout.read(layout_path)
+    outline = layout.top_cell().dbbox()
+    columns = math.ceil(outline.width() / WINDOW_UM)
+    rows = math.ceil(outline.height() / WINDOW_UM)
+    xs = np.linspace(outline.left, outline.right, columns + 1)
+    ys = np.linspace(outline.bottom, outline.top, rows + 1)
+    return layout.top_cell().name, xs, ys
+
+
+def window_of(path, xs, ys):
+    """The grid square (column, row) that the cut in path was made around."""
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    centers = []
+    for index in layout.layer_indexes():
+        for shape in top.shapes(index).each():
+            box = shape.dbbox()
+            if box.width() < SMALL_UM and box.height() < SMALL_UM:
+                centers.append((box.center().x, box.center().y))
+    if not centers:
+        raise CountError(f"{path} holds no shapes")
+    points = np.array(centers)
+    counts = np.histogram2d(points[:, 0], points[:, 1], (xs, ys))[0]
+    densest = np.unravel_index(np.argmax(counts), counts.shape)
+
+    # the cut's window holds nearly every small shape once widened by the margin, and a neighbour does not
+    held = {}
+    for column in range(max(densest[0] - 1, 0), min(densest[0] + 2, len(xs) - 1)):
+        for row in range(max(densest[1] - 1, 0), min(densest[1] + 2, len(ys) - 1)):
+            across = (points[:, 0] >= xs[column] - REACH_UM) & (points[:, 0] <= xs[column + 1] + REACH_UM)
+            held[column, row] = int((across & (points[:, 1] >= ys[row] - REACH_UM) & (points[:, 1] <= ys[row + 1] + REACH_UM)).sum())
+    ranked = sorted(held, key=held.get, reverse=True)
+    first, second = held[ranked[0]], held[ranked[1]] if len(ranked) > 1 else 0
+    if first < HELD_SHARE * len(points) or second >= HELD_SHARE * len(points):
+        raise CountError(f"{path} lies in no one window ({first} and {second} of {len(points)} small shapes)")
+    return ranked[0]
+
+
+def read_run(folder, top, xs, ys, layout_hash):
+    report_path = os.path.join(folder, "report.json")
+    if not os.path.isfile(report_path):
+        raise CountError(f"{report_path} is missing")
+    with open(report_path) as handle:
+        report = json.load(handle)
+    drc = report.get("checks", {}).get("drc")
+    if not drc:
+        raise CountError(f"{report_path} has no drc check")
+    if report.get("top") != top:
+        raise CountError(f"{report_path} is a run of {report.get('top')}, not {top}")
+    layouts = {path: digest for path, digest in report.get("inputs", {}).items() if path.endswith(".gds")}
+    if layout_hash not in layouts.values():
+        raise CountError(f"{report_path} judged another layout ({', '.join(layouts) or 'no GDS'})")
+    total = (len(xs) - 1) * (len(ys) - 1)
+    files = glob.glob(os.path.join(folder, "drc", "window*.gds"))
+    drawn = total
+    for note in drc.get("notes", []):
+        if match := re.match(r"the deck ran on (\d+) of the die's (\d+) windows", note):
+            drawn, noted_total = int(match.group(1)), int(match.group(2))
+            if noted_total != total:
+                raise CountError(f"{report_path} gives {noted_total} windows, the layout {total}")
+    if len(files) != drawn:
+        raise CountError(f"{folder} holds {len(files)} window cuts, the report {drawn}")
+    windows = [window_of(path, xs, ys) for path in sorted(files)]
+    if len(set(windows)) != len(windows):
+        raise CountError(f"{folder} has two cuts in one window")
+
+    # sign-off keeps only markers that touch a checked window, so each one must touch a window found here
+    markers_path = os.path.join(folder, "drc", "violations.txt")
+    if not os.path.isfile(markers_path):
+        raise CountError(f"{markers_path} is missing")
+    markers = np.loadtxt(markers_path, usecols=(1, 2, 3, 4), ndmin=2)
+    touched = np.zeros(len(markers), bool)
+    for column, row in windows:
+        across = (markers[:, 2] >= xs[column]) & (markers[:, 0] <= xs[column + 1])
+        touched |= across & (markers[:, 3] >= ys[row]) & (markers[:, 1] <= ys[row + 1])
+    if not touched.all():
+        raise CountError(f"{markers_path} has {int((~touched).sum())} markers outside the windows found")
+    return set(windows), drc.get("status", "none"), report.get("verdict", "none"), drc.get("seconds")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser.add_argument("layout")
+    parser.add_argument("runs", nargs="+")
+    parser.add_argument("--list", action="store_true", help="print each run's windows")
+    args = parser.parse_args()
+
+    try:
+        with open(args.layout, "rb") as handle:
+            layout_hash = hashlib.sha256(handle.read()).hexdigest()
+        top, xs, ys = grid(args.layout)
+        squares = {(column, row) for column in range(len(xs) - 1) for row in range(len(ys) - 1)}
+        union = set()
+        print(f"{'run':40} {'checked':>7} {'new':>4} {'union':>5} drc    verdict  seconds")
+        for folder in args.runs:
+            windows, status, verdict, seconds = read_run(folder, top, xs, ys, layout_hash)
+            new = windows - union
+            union |= windows
+            print(f"{folder:40} {len(windows):7} {len(new):4} {len(union):5} {status:6} {verdict:8} {seconds}")
+            if args.list:
+                print("  " + " ".join(f"{column},{row}" for column, row in sorted(windows)))
+    except (CountError, OSError, ValueError) as error:
+        sys.exit(f"drc_windows: {error}")
+
+    missing = sorted(squares - union)
+    print(f"grid {len(xs) - 1} columns x {len(ys) - 1} rows, {len(squares)} windows; checked {len(union)}, unchecked {len(missing)}")
+    if missing:
+        print("unchecked: " + " ".join(f"{column},{row}" for column, row in missing))
+
+
+if __name__ == "__main__":
+    main()
