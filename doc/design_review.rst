@@ -5,12 +5,17 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Findings R1 to R13 were
 fixed in the plan. A second review of the revised plan found S1 to S4, which are
 fixed in the specification. Checks of the built design against the
-specification found T1 to T5. No requirement was eased.
+specification found T1 to T5. The change of release 1.1 (STATUS bit 3, drained)
+was reviewed in the same way, and its hazards are U1 to U6. No requirement was
+eased.
 
 Testbench runs are named by their plusargs, and lane runs are marked as such.
-A row marked covered has passed in the release run's sign-off of both levels,
-in which all 12 top runs and all 11 lane runs pass, with coverage and mutants.
-A row marked open names the run that is still to be made.
+A row R, S or T marked covered has passed in the release run's sign-off of both
+levels, in which all 12 top runs and all 11 lane runs pass, with coverage and
+mutants. Rows U1 to U6 are covered by the ECO's sign-off run (run eco1 in
+runs/), whose bench runs the release's 12 top runs on the patched design with
+the drained runs behind six of them. A row marked open names the run that is
+still to be made.
 
 .. list-table::
    :header-rows: 1
@@ -264,4 +269,69 @@ A row marked open names the run that is still to be made.
        crosstalk, which held the nets into the lanes near 71 ps of slew, is
        off, and the top holds 11,698 inserted buffers.
      - run top-buffers and the release run's top sign-off
+     - covered
+   * - U1
+     - The drained state crosses from ``clk`` to ``ring_clk``. Built from
+       separately synchronized stopped, fill and idle bits, the ring side can
+       see a stale idle beside a fresh stopped for a ring cycle.
+     - high
+     - The core forms the whole condition in one register
+       (``u_dispatch.drained``), which reaches the ring through one two-flop
+       synchronizer. The ring side ANDs it only with its own hold, release
+       and reset state and with the synchronized fill bit, each of which can
+       only pull bit 3 low.
+     - sign-off's crossings check on the ECO's layout (synchronizer listed);
+       every STATUS read of the ECO bench is judged by its drained
+       scoreboard
+     - covered
+   * - U2
+     - A path's compositing starts one cycle after the dispatcher stops,
+       because ``back_busy`` rises one cycle after ``comp_start``. A drained
+       state taken from ``back_busy`` alone is high for that cycle, and a
+       CLEAR_COLOR write sent on it can meet the composite.
+     - high
+     - The drained register needs the dispatcher stopped in the cycle before
+       as well, and ``comp_start`` low.
+     - +test=random +seed=1 +then=drained_clear, the scoreboard in every run
+     - covered
+   * - U3
+     - The stream's last beats wait in the skid buffer and the output
+       register after the stream's reads have ended, so a back end that
+       reports idle still holds a tile that the frame writer has not taken.
+     - high
+     - The pixel output reports idle only with ``pix_valid`` low, the skid
+       buffer empty and no read in flight, and drained needs it.
+     - +test=pixlink +then=drained_pixlink (``pix_ready`` held low for
+       thousands of cycles)
+     - covered
+   * - U4
+     - A release passes the entry and the hold stays set until its header
+       reaches the exit. A driver that reads bit 3 high in that time sends a
+       CLEAR_COLOR write that is refused, which bit 3 was meant to prevent.
+     - medium
+     - Bit 3 needs the hold set and no release in flight, so it falls in the
+       ring cycle after the release's data word passes the entry, and returns
+       only if the release is refused.
+     - +test=random +seed=2 +then=drained_release (a taken and a refused
+       release)
+     - covered
+   * - U5
+     - After ``rst_n`` the core fills the color buffer under the hold. A
+       refill after a release with a new clear color does the same. Bit 3
+       high in either fill lets a CLEAR_COLOR write be refused.
+     - medium
+     - The drained register needs no fill running or waiting, and the ring
+       side also needs its synchronized fill bit low.
+     - +test=reset_core +then=drained_fill, +test=random +seed=1
+       +then=drained_clear (after a fill and after a refill)
+     - covered
+   * - U6
+     - ``rst_n`` alone leaves the ring side's synchronized drained copy high
+       for up to two ring cycles after the core state is cleared.
+       ``ring_rst_n`` alone clears the hold but not the core's drained state.
+     - medium
+     - Bit 3 needs the ring side to see the core out of reset, and the ring
+       side's hold set, so either reset takes it low at once.
+     - +test=reset_ring +then=drained_resets, +test=reset_min +seed=1
+       +then=drained_first (a read in the first ring cycle after each reset)
      - covered

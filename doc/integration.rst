@@ -371,6 +371,54 @@ scan shift simulation of the release run measured on the routed netlists
 (``make signoff-own``), by shifting a pattern through each chain.
 
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one ECO on the routed top. It adds STATUS bit 3
+(drained), which tells a driver that the block has stopped under the hold and
+that the last tile has left through the pixel link. The lane, the pins, the
+outline, the power grid, the clock tree and the placement of every released cell
+are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Change from release 1.0
+   * - register map
+     - STATUS bit 3 (drained), specified in the interface specification under
+       STATUS in release 1.1. Bits 31:4 read 0. A driver of release 1.0 that
+       masks bits 31:3 is unaffected
+   * - programming
+     - step 3 of the sequence above may wait for bit 3 before writing
+       CLEAR_COLOR. A CLEAR_COLOR write sent while bit 3 reads high is taken
+       unless the handshake of an earlier CLEAR_COLOR write is still open
+   * - ports and pins
+     - none. The LEF of release 1.1 is byte for byte that of release 1.0
+   * - netlist
+     - 118 cells of the change (115 gates and 3 registers), 50 buffers of its
+       repair, and 6 gates of the old STATUS read path removed. The three new
+       registers are plain flops outside the scan chains, so the chains and
+       their lengths are those of release 1.0
+   * - timing model
+     - the same pins, arcs and constraints. The tables are written again from
+       the ECO's layout, and their values move by the small amounts given in
+       the ECO's run record
+   * - GDS, SPEF, SDC
+     - written again from the ECO's layout. The SDC is the same constraints
+       file, so only the written-out port budgets can differ
+   * - lane
+     - none. Release 1.1 uses release 1.0's lane views
+
+``make signoff`` builds release 1.0, then the ECO on release 1.0's routed top,
+and writes release 1.1's views to ``build/handoff/1.1`` (``make eco1-handoff``).
+The new registers are left out of the scan chains because stitching them in
+would rewire released scan connections between released flops and change the
+published chain lengths. Their logic is tested through STATUS in functional
+test.
+
+
 Hand-off views
 --------------
 

@@ -524,7 +524,12 @@ never earlier than one ring cycle after it.
 
 A driver can rely on this rule: a CLEAR_COLOR write whose header enters while
 bit 3 is high is taken, unless the handshake of an earlier CLEAR_COLOR write is
-still open. A driver that reads bit 3 high and then sends
+still open, which it is for five ring cycles after that write's data word (see
+Write handshake). The rule holds if no reset and no release comes between the
+read and the write. Stopped seen, in the condition for bit 3, is STATUS bit 0,
+so a read with bit 3 high also has bits 0 and 2 high and bit 1 low. A release
+that is refused at the entry node, or whose data word enters more than 32 ring
+cycles after its header, leaves bit 3 as it was. A driver that reads bit 3 high and then sends
 CLEAR_COLOR with no release in between therefore never sees it refused for a
 fill, a refill, a stream or a release.
 

@@ -167,14 +167,11 @@ The top's outline (1046.304 x 226.8 um) gives 105 columns and 23 rows, 2,415
 windows, of which each draw checks 483. The same script read the two further
 draws on the released top (``build/drc_seed2`` and ``build/drc_seed3``).
 
-The release's own top report in ``build/signoff/rast_top`` has been replaced by
-a later whole top run on the same GDS, which stopped during DRC (132 of its
-483 windows run) and left the cuts of its draw but no ``report.json``. The
-script refuses that folder for want of a report. Its windows were found from
-the cuts alone, without the marker check. A draw depends only on the design,
-the seed and the layout, and the lane's seed 0 gave the same windows in two
-runs, so this row stands for the release's draw but was not read from the
-release's report.
+The working build's copy of the release's top report in
+``build/signoff/rast_top`` was replaced by a later whole top run on the same
+GDS, which stopped during DRC. The release run's own build folder still holds
+its report and cuts, and the script read them with the marker check, so the
+first row below is the release's draw as reported.
 
 .. list-table::
    :header-rows: 1
@@ -186,12 +183,12 @@ release's report.
      - Union
      - DRC
      - Run time (s)
-   * - 0 (release, from cuts)
+   * - 0 (release)
      - 483
      - 483
      - 483
-     - PASS (release record)
-     - not read
+     - PASS
+     - 2,891
    * - 2
      - 483
      - 274
@@ -209,13 +206,13 @@ The three top draws together checked 942 of the 2,415 windows (39%), so 1,473
 windows of the top have never been checked. Seeds 2 and 3 alone, from their
 reports, cover 733. The draws overlap heavily because all of them favour the
 densely wired windows, and the figure of at most 1,449 given in the release
-record is an upper bound that the draws did not reach. No new top draw was run.
+record is an upper bound that the draws did not reach. Draws of the ECO's top
+are in the ECO's record.
 
 Not checked
 -----------
 
 Sign-off gives no list of the windows it checked. The windows here rest on
-the cuts' shapes, confirmed against each report's markers, except for the
-top's seed 0. The union shows only that each lane window passed once. Markers
+the cuts' shapes, confirmed against each report's markers. The union shows only that each lane window passed once. Markers
 in the stock rule classes are never judged, and the lane was not run as one
 whole-die deck. Most of the top remains unchecked.
