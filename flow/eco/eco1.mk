@@ -146,3 +146,18 @@ ECO1_HANDOFF_VARS := HANDOFF_CHECKS_DIR=build/handoff_checks/eco1 HANDOFF_TOP_LI
 
 eco1-handoff-checks:
 	$(MAKE) --no-print-directory handoff-liberty-top handoff-lef handoff-equiv-top $(ECO1_HANDOFF_VARS)
+
+# the routed top with the cells that the ECO added highlighted
+eco1_cells = awk '/^COMPONENTS/ { on = 1; next } /^END COMPONENTS/ { on = 0 } on && $$1 == "-" { print $$2 }' $(1) | sort
+
+.PHONY: eco1-picture
+
+eco1-picture: $(ECO1_DIR)/.final.$(ECO1_FINAL_KEY)
+	@mkdir -p $(ECO1_DIR)/pictures
+	comm -13 <($(call eco1_cells,$(TOP_DIR)/final.def)) <($(call eco1_cells,$(ECO1_DIR)/final.def)) \
+		| grep -v '^FILLER' > $(ECO1_DIR)/reports/eco_added_cells.txt
+	@wc -l < $(ECO1_DIR)/reports/eco_added_cells.txt
+	PICTURE_DEF=$(ECO1_DIR)/final.def PICTURE_DIR=$(ECO1_DIR)/pictures PICTURE_CELLS=$(ECO1_DIR)/reports/eco_added_cells.txt \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(TOOL_THREADS) -exit flow/eco/picture.tcl \
+		> $(ECO1_DIR)/logs/picture.log 2>&1 || { tail -n 30 $(ECO1_DIR)/logs/picture.log; exit 1; }
+	@ls $(ECO1_DIR)/pictures/eco1.png $(ECO1_DIR)/pictures/eco1_band.png
