@@ -402,9 +402,12 @@ are unchanged.
        registers are plain flops outside the scan chains, so the chains and
        their lengths are those of release 1.0
    * - timing model
-     - the same pins, arcs and constraints. The tables are written again from
-       the ECO's layout, and their values move by the small amounts given in
-       the ECO's run record
+     - the same pins, arcs and constraints, written again from the ECO's
+       layout. The drained logic reads the register behind ``pix_valid`` and
+       the buffered ``test_mode``, so ``pix_valid``'s clock-to-output is up to
+       8.8 ps later at SS (5.4 ps at TT, 4.1 ps at FF) and ``test_mode``'s
+       setup up to 6.0 ps larger. Every other arc moves by less, as measured
+       at the hand-off checks' points (run eco1)
    * - GDS, SPEF, SDC
      - written again from the ECO's layout. The SDC is the same constraints
        file, so only the written-out port budgets can differ

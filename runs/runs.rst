@@ -172,3 +172,12 @@ clocks until a tree is built. Area is the placed standard-cell area.
      - n/a
      - 0
      - lane 91 of 91 windows over all draws; top 942 of 2,415 over three draws
+   * - `eco1 <2026-12-26-eco1.rst>`_
+     - top
+     - ECO 1 on the released routed top, its sign-off: SIGNOFF PASS, 30 checks
+     - +50.9
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 32,699 top cells (168 added, 6 removed, 0 moved), 380 nets rerouted

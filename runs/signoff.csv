@@ -28,3 +28,19 @@ rast_top,setup_slack_ns,0.050863
 rast_top,synth_cells,20447
 rast_top,timed_endpoints,35088
 rast_top,wire_length_um,883729
+rast_top_eco1,bench_capsule_rate_pct,100.04
+rast_top_eco1,bench_cycles,10658
+rast_top_eco1,bench_quadratic_rate_pct,100.1
+rast_top_eco1,cell_area_um2,4686.1
+rast_top_eco1,core_area_um2,99740.3
+rast_top_eco1,die_area_um2,237302
+rast_top_eco1,excepted_endpoints,184
+rast_top_eco1,exceptions,16
+rast_top_eco1,hold_slack_ns,0.009649
+rast_top_eco1,max_delays_ns,16.3334
+rast_top_eco1,period_ns,0.8889
+rast_top_eco1,power_mw,262.66
+rast_top_eco1,setup_slack_ns,0.050863
+rast_top_eco1,synth_cells,20946
+rast_top_eco1,timed_endpoints,35094
+rast_top_eco1,wire_length_um,890266
