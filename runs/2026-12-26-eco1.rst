@@ -296,3 +296,16 @@ timing run): ``u_dispatch.drained`` setup +248.6 ps and hold +153.5 ps at SS,
 hold +77.4 ps at FF; the synchronizer's first stage +575.8 ps of its 888.9 ps
 maximum delay; ``u_ring.chain_out_data[3]`` hold +167.2 ps at SS and +72.8 ps
 at FF.
+
+DRC draws of the ECO'd top
+--------------------------
+
+Besides the sign-off's own draw, ``signoff run signoff/rast_top_eco1.toml
+--only drc --seed 1 -j 4 --out build/drc_eco1/seed_1`` passed (4,708 s). Counted
+by ``scripts/drc_windows.py build/eco1/final.gds build/signoff/rast_top_eco1
+build/drc_eco1/seed_1``, the two draws checked 483 and 266 new windows, 749 of
+the 2,415. Whether every window that holds a cell of the ECO was among them
+was not counted. A draw with ``--seed 2`` of the ECO'd top and one with ``--seed 4``
+of release 1.0's top were stopped at about 180 of their 483 windows, because
+they could not end before the work had to land, and their windows are not
+counted.
