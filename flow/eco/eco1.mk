@@ -38,7 +38,9 @@ define run_eco1_stage
 endef
 
 # the patched RTL synthesized as the released top was; this netlist is the reference of the ECO
-$(ECO1_DIR)/.synth.$(ECO1_SYNTH_KEY): $(ECO1_DIR)/.sources.$(ECO1_SOURCES_KEY) $(foreach corner,ss tt ff,$(LANE_DIR)/.view_$(corner).$(VIEW_KEY))
+# the copy is order-only, since a bench change makes it anew and must not redo the layout
+$(ECO1_DIR)/.synth.$(ECO1_SYNTH_KEY): $(foreach corner,ss tt ff,$(LANE_DIR)/.view_$(corner).$(VIEW_KEY)) \
+	| $(ECO1_DIR)/.sources.$(ECO1_SOURCES_KEY)
 	$(call run_eco1_stage,synth,TOP_DIR=$(ECO1_DIR) TOP_RTL='$(ECO1_RTL)' $(top_synth))
 
 .PHONY: eco1-synth

@@ -20,6 +20,41 @@ built design is [doc/design_review.rst](doc/design_review.rst), and the hand-off
 manual is [doc/integration.rst](doc/integration.rst). Runs are recorded in
 [runs/runs.rst](runs/runs.rst).
 
+## ECO 1 and release 1.1
+
+ECO 1 adds STATUS bit 3 (drained) to release 1.0 as a change on the released
+routed top (interface under STATUS in release 1.1, flow and figures in run
+[eco1](runs/2026-12-26-eco1.rst)). The RTL and bench changes are patches in
+`eco/eco1/`, applied by make to a copy, and `rtl/` stays as released. The ECO
+brings 118 cells into the routed top, removes 6, and moves or resizes no
+released cell. Its own sign-off configuration, `signoff/rast_top_eco1.toml`,
+includes the locked limits of the top and holds the released top with a
+`[frozen]` table.
+
+Release 1.1 is not yet declared. Its one-piece `make signoff` from a clean
+checkout, which rebuilds release 1.0, builds the ECO and writes release 1.1's
+views, has not been run. The figures below come from the stages and runs named
+in the table, on the build of commit 1d0bbd8. Later commits change documents,
+records and a picture target, and no stage key.
+
+| Target | Limit | ECO'd top | Run |
+|---|---|---|---|
+| Sign-off, ECO'd top | SIGNOFF PASS | SIGNOFF PASS, 30 checks (equiv against the patched RTL's synthesis, rtl, crossings with the new synchronizer, bench, coverage, mutants, frozen, slack, electrical, IR, DRC, LVS) | eco1 |
+| Frozen start | released routed top | ports, pins, pin order, outline, placement and clock tree kept, with 6 removed gates and 3 new registers excepted; M8, M9, V7, V8 held | eco1 |
+| Cells moved | 0 (goal) | 0, and 0 resized | eco1 |
+| Cells added | at most 236 (goal, from 118 synthesized cells) | 168 (118 from the patch's synthesis, 50 repair buffers), 6 removed | eco1 |
+| Nets rerouted | at most 496 (goal, from 248 nets) | 380 | eco1 |
+| Setup at SS, 888.9 ps | no negative slack | +50.9 ps (release 1.0: +50.9 ps) | eco1 |
+| Hold at SS and FF | no negative slack | +31.7 ps SS, +9.6 ps FF (unchanged) | eco1 |
+| Shift mode, 100 MHz | no negative slack | setup +3.52 ns | eco1 |
+| Static IR drop | 2.5% top | 2.04% VDD, 1.84% VSS (unchanged) | eco1 |
+| Power | estimate | 262.66 mW at TT (release 1.0: 262.64 mW) | eco1 |
+| Capsule and quadratic rates | at least 95% of peak | 100.04% and 100.10%, every release 1.0 run bit-exact on the patched design | eco1 (bench) |
+| Coverage, mutants | sign-off's bars | 100% lines and branches, mutants 100% (control 95%) | eco1 |
+| Own checks on the ECO's layout | as release 1.0 | all pass, with the lane's sign-off parasitics and the check's own extraction of the ECO'd top (sign-off's parasitics of the top were not read, see Open): clk insertion 540.6 ps SS, 434.3 TT, 383.8 FF; ring_clk 442.1 ps SS; skew 73.5 ps block-wide, 17.9 ps in a lane; flat timing func SS setup +31.5 ps, hold +24.8 ps, FF hold +9.6 ps; SLVT top 11.57%; scan shift exact in every chain (23,045 x3, 23,046, 1,025, 1,024; the 3 new registers are outside the chains); four-state clean on the patched RTL and netlist | eco1 |
+| Hand-off views of 1.1 | checked like 1.0's | LEF byte for byte release 1.0's; Liberty within 8.75 ps of the flat timing run (1,380 arcs a corner); netlist proved equal to the patched RTL in two steps | eco1 |
+| Landing check | passes | `make ci` on a fresh clone of 1d0bbd8: 9 passed, 0 failed, in 21.5 minutes | eco1 |
+
 ## Release 1.0
 
 Release 1.0 is commit e7244de. One uninterrupted `make signoff` on a
@@ -80,15 +115,51 @@ passed, 0 failed, in 21 minutes.
   (`make handoff-equiv-top`, 28 s on the release build). It ran on its own
   after the release's `make signoff` and is now part of `make handoff-checks`.
 - The Python model installs from `model/` with its own tests.
+- The three interface gaps of release 1.0 are specified in the interface
+  specification (profile write timing, the write handshake's open time of five
+  ring cycles, and a hold set while the hold is set), each with bench checks on
+  release 1.0: lane +test=profile_reads, lane +test=ring and
+  +test=reset_handshake, and top +test=ring. Each check failed when its
+  expectation was moved by one cycle or inverted, except the lane's core-reset
+  window check, which also passes a window one cycle too long (the ring run
+  catches that case).
+- Every one of the lane's 91 DRC windows passed in at least one of fourteen
+  draws (run [lane-drc-draws](runs/2026-12-26-lane-drc-draws.rst)).
+- ECO 1 (STATUS bit 3, drained): RTL and bench patches in `eco/eco1/`, the ECO
+  flow as make stages on the released routed top (`make eco1-gds eco1-views`),
+  its own sign-off configuration with a `[frozen]` table and goals, SIGNOFF PASS
+  (run eco1), own checks on its layout, release 1.1's views built and checked,
+  the interface of bit 3 specified beside release 1.0's STATUS, and review rows
+  U1 to U6 with their runs. `make ci` also runs the ECO configuration's lock,
+  design and bench checks.
 
 ### Open
+
+- Release 1.1: the one-piece `make signoff` from a clean checkout has not been
+  run, so release 1.1 is not declared.
+- The own checks on the ECO's layout read the check's own extraction of the
+  ECO'd top. The final DEF was written again after the ECO's sign-off, with the
+  same content (its SHA-256 equals the one in sign-off's report), and the check
+  takes the newer date as a change. The one-piece run reads sign-off's
+  parasitics.
 
 - Mutant survivor, a listed miss: the `!test_mode` term of the lane ring node's
   crossed reset has no effect at any port under the specified reset lengths
   (lane +test=test_mode and top +test=reset_min were tried).
-- Gaps in the interface found by the benches: which stage reads the profile
-  registers first after a write, the longest time a handshake may stay open,
-  and the outcome of setting the hold while it is already set.
+- Gaps in the specification of STATUS bit 3 that its bench could not check:
+  where the ring's entry and exit nodes sit in the ring's 35-cycle path (so the
+  lower bound of bit 3's lag is not checked), the cycles between the end of the
+  clear fill and `seg_ready` rising, and how soon the back end must be idle
+  after stopped (the bench allows 1,200 `clk` cycles). The rule for a release
+  refused at the entry or sent with a late data word was specified after the
+  bench was written and has no check.
+- The drained logic reads the register that drives `pix_valid`, so release
+  1.1's `pix_valid` clock-to-output is up to 8.8 ps later than release 1.0's
+  at SS (5.4 ps at TT, 4.1 ps at FF), inside the port's budget.
+- A profile write can give one lane request a coverage that matches neither
+  the old nor the new profile, if that request is in flight across the write.
+  At the top this cannot happen, since writes are taken only while the
+  dispatcher is stopped with nothing in flight.
 - Thin margins: the lane's IR drop on VSS (0.496% against 0.5%; it was 0.41%
   on the earlier outline and the rise is not analysed), top hold +9.6 ps at FF
   on the pixel output to the color buffer's address, and the top's view of
@@ -103,8 +174,11 @@ passed, 0 failed, in 21 minutes.
   +9.6 ps hold path. Why the memories' clocks came later was not traced.
 - Estimates: power, IR drop and every memory path rest on the memories'
   typical-only views and the stated macro power. No crosstalk analysis was run.
-- Sign-off's DRC draws a fifth of the top's windows. Three draws passed on the
-  release layout, which leaves at least 966 of the 2,415 windows unchecked.
+- Sign-off's DRC draws a fifth of the top's windows. The three draws on the
+  release layout cover 942 of its 2,415 windows (counted from their cuts, run
+  lane-drc-draws), so 1,473 were never checked. The ECO'd top's sign-off draw
+  and one further draw (`--seed 1`) passed and cover 749 of its windows (run
+  eco1). Further draws of both tops were started and stopped unfinished.
 
 ## Use
 
@@ -113,7 +187,8 @@ The test command, which CI runs on a clean checkout:
     make ci
 
 It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants`
-at both levels, the lane flow through placement with the project's floorplan,
+at both levels, the ECO configuration's lock, design and bench checks on the
+patched copy, the lane flow through placement with the project's floorplan,
 scan and slice-column checks, the equivalence proof of the placed lane netlist,
 the top flow through placement with its floorplan check, and
 `signoff run --early` on each placed level. It ends with a line
@@ -123,12 +198,17 @@ the top flow through placement with its floorplan check, and
 the lane and then on the top (recording their figures in `runs/signoff.csv`),
 runs the project's own checks (`make signoff-own`) on the final layouts with
 sign-off's parasitics, writes the hand-off views (`make handoff`) to
-`build/handoff` and checks them (`make handoff-checks`). It took 172 minutes
-on 15 cores. Other targets:
+`build/handoff` and checks them (`make handoff-checks`). That part took 172
+minutes on 15 cores for release 1.0. It then builds ECO 1 on the released top
+(`make eco1-gds eco1-views`), runs `signoff` on it, runs the own checks on its
+layout (`make eco1-own-checks`), writes release 1.1's views to
+`build/handoff/1.1` (`make eco1-handoff`, which also compares its LEF with
+release 1.0's) and checks them (`make eco1-handoff-checks`). Other targets:
 `make check-lane`, `make views-lane`, `make gds-lane`,
 `make place-top check-top`, `make gds-top views-top`, `make buffers-top`,
 `make own-checks-bad`, `make handoff-checks`, `make handoff-checks-bad`,
-`make picture-final-lane`, `make picture-final-top`, `make equiv-lane`.
+`make picture-final-lane`, `make picture-final-top`, `make equiv-lane`,
+`make eco1-sources`, `make eco1-cones`, `make eco1-layout`, `make eco1-final`.
 
 ## Tools
 
