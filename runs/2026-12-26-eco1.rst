@@ -309,3 +309,44 @@ was not counted. A draw with ``--seed 2`` of the ECO'd top and one with ``--seed
 of release 1.0's top were stopped at about 180 of their 483 windows, because
 they could not end before the work had to land, and their windows are not
 counted.
+
+Own checks
+----------
+
+``make eco1-own-checks`` runs the project's own checks on the ECO's layout with
+the patched RTL. They passed. The lane's parasitics are sign-off's. Those of
+the ECO'd top are the check's own extraction (OpenROAD with the kit's rules):
+the first run started before the ECO's sign-off had finished, and in a second
+run the final DEF, written again with the same content after the sign-off,
+carried a newer date than sign-off's parasitics, which the check does not read
+then.
+
+.. code-block:: text
+
+   mode   corner clock        top  lanes    min_ps insert_ps   skew_ps  worst lane         lane_skew_ps
+   func   ss     clk         5966  86224     467.1     540.6      73.5  g_lane[14].u_lane          17.9
+   func   ss     ring_clk     211   1840     397.4     442.1      44.7  g_lane[3].u_lane            2.6
+   func   tt     clk         5966  86224     378.6     434.3      55.7  g_lane[7].u_lane           10.4
+   func   ff     clk         5966  86224     330.8     383.8      53.0  g_lane[1].u_lane            8.0
+   func   ss     setup       31.5         0.0           0
+   func   ss     hold        24.8         0.0           0
+   func   ff     hold         9.6         0.0           0
+   rast_top   routed    32699   24210    4707    3782     11.57  build/eco1/final.def
+   scan chain 0 to 5: 23045, 23045, 23045, 23046, 1025, 1024 registers, each pattern arrived after exactly that many clocks
+   xcheck rast_top: 2572 samples of seg_ready, pix_valid, pix_last, scan_out and ring_out_valid, 0 wrong
+
+The flop count of the top's chains is release 1.0's, since the three new
+registers are plain flops outside the chains. Stitching them in would rewire
+released scan connections between released flops and change the chain lengths
+that the integration notes publish. They are tested through STATUS in
+functional test.
+
+Not run
+-------
+
+- The one-piece ``make signoff`` from a clean checkout, which rebuilds release
+  1.0, builds the ECO and writes release 1.1's views, so release 1.1 is not
+  declared.
+- The own checks on sign-off's parasitics of the ECO'd top (above).
+- Checks of the rule for a release refused at the entry node or sent with a
+  late data word, which was specified after the bench was written.
