@@ -29,7 +29,8 @@ routed top (interface under STATUS in release 1.1, flow and figures in run
 brings 118 cells into the routed top, removes 6, and moves or resizes no
 released cell. Its own sign-off configuration, `signoff/rast_top_eco1.toml`,
 includes the locked limits of the top and holds the released top with a
-`[frozen]` table.
+`[frozen]` table. The picture of the ECO'd top marks its added cells:
+[runs/rast_top_eco1.png](runs/rast_top_eco1.png).
 
 Release 1.1 is not yet declared. Its one-piece `make signoff` from a clean
 checkout, which rebuilds release 1.0, builds the ECO and writes release 1.1's
@@ -208,7 +209,8 @@ release 1.0's) and checks them (`make eco1-handoff-checks`). Other targets:
 `make place-top check-top`, `make gds-top views-top`, `make buffers-top`,
 `make own-checks-bad`, `make handoff-checks`, `make handoff-checks-bad`,
 `make picture-final-lane`, `make picture-final-top`, `make equiv-lane`,
-`make eco1-sources`, `make eco1-cones`, `make eco1-layout`, `make eco1-final`.
+`make eco1-sources`, `make eco1-cones`, `make eco1-layout`, `make eco1-final`,
+`make eco1-picture`.
 
 ## Tools
 
