@@ -54,7 +54,7 @@ records and a picture target, and no stage key.
 | Coverage, mutants | sign-off's bars | 100% lines and branches, mutants 100% (control 95%) | eco1 |
 | Own checks on the ECO's layout | as release 1.0 | all pass, with the lane's sign-off parasitics and the check's own extraction of the ECO'd top (sign-off's parasitics of the top were not read, see Open): clk insertion 540.6 ps SS, 434.3 TT, 383.8 FF; ring_clk 442.1 ps SS; skew 73.5 ps block-wide, 17.9 ps in a lane; flat timing func SS setup +31.5 ps, hold +24.8 ps, FF hold +9.6 ps; SLVT top 11.57%; scan shift exact in every chain (23,045 x3, 23,046, 1,025, 1,024; the 3 new registers are outside the chains); four-state clean on the patched RTL and netlist | eco1 |
 | Hand-off views of 1.1 | checked like 1.0's | LEF byte for byte release 1.0's; Liberty within 8.75 ps of the flat timing run (1,380 arcs a corner); netlist proved equal to the patched RTL in two steps | eco1 |
-| Landing check | passes | `make ci` on a fresh clone of 1d0bbd8: 9 passed, 0 failed, in 21.5 minutes | eco1 |
+| Landing check | passes | `make ci` on a fresh clone of 1d0bbd8: 9 passed, 0 failed, in 21.5 minutes beside the ECO's sign-off; on 4f8c5a9: 9 passed, 0 failed, in 17.9 minutes | eco1 |
 
 ## Release 1.0
 
