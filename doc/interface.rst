@@ -295,7 +295,8 @@ A packet is two words, a header and then its data word. Each node counts valid
 words from its reset. The first valid word after a reset is a header, the next
 is its data, and so on. A word at ``ring_in`` in cycle c leaves ``ring_out`` in
 cycle c + 35, whatever packet it belongs to, so words leave in the order they
-entered with the gaps kept. A node only sets bits 3 to 0 of a header, and the
+entered with the gaps kept. The top's entry node acts on that word in cycle
+c + 1 and its exit node in cycle c + 34, and the lanes lie between them. A node only sets bits 3 to 0 of a header, and the
 sender sends them as 0.
 
 Gaps of any length are allowed between words, and other packets never come
