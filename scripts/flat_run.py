@@ -73,6 +73,23 @@ def signoff_parasitics(folder, copy):
     return copied[netlist], {corner: copied[path] for corner, path in found.items()}, extracted
 
 
+def content_hash(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def report_input(folder, path):
+    with open(os.path.join(folder, "report.json")) as handle:
+        inputs = json.load(handle).get("inputs")
+    if not isinstance(inputs, dict):
+        raise CheckError(f"{folder}/report.json has no inputs table")
+    wanted = os.path.normpath(os.path.relpath(path))
+    return next((digest for name, digest in inputs.items() if os.path.normpath(name) == wanted), None)
+
+
 def routed(path):
     with open(path) as handle:
         for line in handle:
@@ -88,10 +105,15 @@ def level_inputs(level, signoff, layouts, macros, out, threads, platform):
     """The netlist and each corner's parasitics of a level: sign-off's where it has run on this layout, else the check's own."""
     found = signoff_parasitics(signoff, os.path.join(out, f"{level}.signoff"))
     layout = next((path for path in layouts if os.path.exists(path)), None)
-    if found and layout and found[2] < os.path.getmtime(layout):
-        # a layout newer than sign-off's run has not been extracted yet
-        print(f"{level}: sign-off's parasitics in {signoff} are older than {layout}, which is read here instead")
-        found = None
+    if found and layout:
+        # sign-off's parasitics serve only the layout whose content its report names as input
+        recorded = report_input(signoff, layout)
+        if recorded is None:
+            print(f"{level}: {signoff}/report.json names no input {layout}, which is extracted here instead")
+            found = None
+        elif recorded != content_hash(layout):
+            print(f"{level}: {layout} differs from the one that sign-off read in {signoff}, and is extracted here instead")
+            found = None
     if found:
         netlist, parasitics, _ = found
         written = time.strftime("%Y-%m-%d %H:%M", time.localtime(found[2]))
