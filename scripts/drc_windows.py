@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""usage: drc_windows.py LAYOUT.gds RUN_FOLDER... (sign-off output folders of drc runs on that layout, in draw order)"""
+"""usage: drc_windows.py LAYOUT.gds RUN_FOLDER... (sign-off output folders of drc runs on that layout, in draw order)
+[--added BEFORE.def AFTER.def] (also count the windows that hold cells placed in AFTER and absent from BEFORE)"""
 import argparse
 import glob
 import hashlib
@@ -68,6 +69,38 @@ def window_of(path, xs, ys):
     return ranked[0]
 
 
+# fill is written again by every route, so only logic cells tell where a change lies
+FILL_MASTER = re.compile(r"(FILLER|DECAP)")
+
+
+def placed_cells(path):
+    """Each placed logic cell's name and origin in um."""
+    cells = {}
+    units = None
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                break
+        else:
+            raise CountError(f"{path} has no COMPONENTS section")
+        if not units:
+            raise CountError(f"{path} gives no distance units")
+        for line in handle:
+            if line.startswith("END COMPONENTS"):
+                break
+            if match := pattern.match(line):
+                if not FILL_MASTER.match(match.group(2)):
+                    cells[match.group(1)] = (int(match.group(3)) / units, int(match.group(4)) / units)
+        else:
+            raise CountError(f"{path} has no END COMPONENTS")
+    if not cells:
+        raise CountError(f"{path} places no cells")
+    return cells
+
+
 def read_run(folder, top, xs, ys, layout_hash):
     report_path = os.path.join(folder, "report.json")
     if not os.path.isfile(report_path):
@@ -115,6 +148,7 @@ def main():
     parser.add_argument("layout")
     parser.add_argument("runs", nargs="+")
     parser.add_argument("--list", action="store_true", help="print each run's windows")
+    parser.add_argument("--added", nargs=2, metavar=("BEFORE", "AFTER"), help="DEFs before and after a change")
     args = parser.parse_args()
 
     try:
@@ -131,6 +165,18 @@ def main():
             print(f"{folder:40} {len(windows):7} {len(new):4} {len(union):5} {status:6} {verdict:8} {seconds}")
             if args.list:
                 print("  " + " ".join(f"{column},{row}" for column, row in sorted(windows)))
+        if args.added:
+            before, after = (placed_cells(path) for path in args.added)
+            added = {name: point for name, point in after.items() if name not in before}
+            if not added:
+                raise CountError(f"{args.added[1]} adds no cell to {args.added[0]}")
+            holding = {(min(int(np.searchsorted(xs, x, "right")) - 1, len(xs) - 2),
+                        min(int(np.searchsorted(ys, y, "right")) - 1, len(ys) - 2)) for x, y in added.values()}
+            if any(column < 0 or row < 0 for column, row in holding):
+                raise CountError(f"an added cell lies outside {args.layout}")
+            print(f"added cells {len(added)} in {len(holding)} windows; checked {len(holding & union)}, unchecked {len(holding - union)}")
+            if holding - union:
+                print("unchecked with added cells: " + " ".join(f"{column},{row}" for column, row in sorted(holding - union)))
     except (CountError, OSError, ValueError) as error:
         sys.exit(f"drc_windows: {error}")
 
