@@ -43,6 +43,9 @@ module rast_lane_tb;
   localparam int HANDSHAKE_CYCLES = 5;
   localparam int WINDOW_PROBES = 6;
 
+  // the latest core resets fall after the probe in the sixth ring cycle, so both ends of the window are seen
+  localparam int WINDOW_DELAYS = 45;
+
   real period_ns = 0.8889;
   string test_name = "random_a";
   string case_name = "";
@@ -140,6 +143,8 @@ module rast_lane_tb;
   bit ring_checking = 1'b0;
   realtime reset_fall_ns = 0.0;
   realtime reset_rise_ns = 0.0;
+  int window_last_open = 0;
+  int window_first_closed = 0;
 
   // profile reads around one write
   logic signed [15:0] read_breakpoint [16];
@@ -803,9 +808,12 @@ module rast_lane_tb;
     for (int offset = 0; offset < 40; offset++) interrupted_write(offset % PROFILE_WORDS, offset, -1);
     for (int offset = 0; offset < 10; offset++) interrupted_write((offset * 7) % PROFILE_WORDS, -1, offset);
     for (int offset = 0; offset < 6; offset++) interrupted_write((offset * 5) % PROFILE_WORDS, 4 * offset, offset);
-    for (int delay = 0; delay < 30; delay += 3) begin
+    for (int delay = 0; delay < WINDOW_DELAYS; delay += 3) begin
       for (int odd = 0; odd < 2; odd++) core_reset_window(delay, odd[0]);
     end
+    $display("core reset window: %0d probes in its last open cycle and %0d in its first closed one ahead of the reset",
+             window_last_open, window_first_closed);
+    if (window_last_open == 0 || window_first_closed == 0) fail("core reset window: an end of the window was never probed");
     for (int delay = 0; delay <= HANDSHAKE_CYCLES; delay++) ring_reset_window(delay);
     wait_idle();
     run_requests(0, request_count, 0, -1);
@@ -1127,12 +1135,17 @@ module rast_lane_tb;
   endtask
 
   // A core reset at any point of an open handshake leaves busy clear from the sixth ring cycle after
-  // the data word, like a handshake left alone.
+  // the data word, like a handshake left alone, and within one clk period and three ring periods after
+  // rst_n falls. A header that the lane captures before rst_n falls still finds a taken write's handshake
+  // open up to the fifth cycle, since the node sees the reset only through its pin register and crossing.
   task automatic core_reset_window(input int delay, input bit odd);
     logic [2:0] status;
     logic [31:0] header;
     logic [31:0] probe_header;
     logic [31:0] probe_data [WINDOW_PROBES];
+    realtime captured [WINDOW_PROBES];
+    bit written;
+    int after;
     int address = $urandom_range(31);
     header = ring_header(1, own_index(), address, 0);
     probe_header = ring_header(0, own_index(), $urandom_range(31), 0);
@@ -1144,7 +1157,11 @@ module rast_lane_tb;
         ring_drive(header);
         ring_word(profile[address][31:0]);
         if (odd) ring_idle(1);
-        foreach (probe_data[n]) ring_send(probe_header, probe_data[n], 0);
+        foreach (probe_data[n]) begin
+          ring_word(probe_header);
+          captured[n] = $realtime + RING_PERIOD_NS / 2.0;
+          ring_word(probe_data[n]);
+        end
         ring_idle(1);
       end
       begin
@@ -1154,11 +1171,21 @@ module rast_lane_tb;
     join
     ring_answer(header, profile[address][31:0], status);
     if (status[TAKEN] && status[REFUSED]) fail($sformatf("write around a core reset: status %03b", status));
+    written = status[TAKEN];
     foreach (probe_data[n]) begin
+      after = 1 + 2 * n + odd;
       ring_answer(probe_header, probe_data[n], status);
       if (!status[TAKEN] || status[REFUSED]) fail($sformatf("read around a core reset: status %03b", status));
-      if (1 + 2 * n + odd > HANDSHAKE_CYCLES && status[BUSY])
-        fail($sformatf("busy %0d ring cycles after a write's data word, core reset %0d cycles in", 1 + 2 * n + odd, delay));
+      if (after > HANDSHAKE_CYCLES && status[BUSY])
+        fail($sformatf("busy %0d ring cycles after a write's data word, core reset %0d cycles in", after, delay));
+      if (captured[n] > reset_fall_ns + OTHER_CLOCK_CYCLES * RING_PERIOD_NS + period_ns && status[BUSY])
+        fail($sformatf("busy %0.1f ns after rst_n fell, %0d ring cycles after a write's data word", captured[n] - reset_fall_ns,
+                       after));
+      if (written && after <= HANDSHAKE_CYCLES && captured[n] < reset_fall_ns && !status[BUSY])
+        fail($sformatf("busy clear %0d ring cycles after a taken write's data word, %0.1f ns before rst_n fell", after,
+                       reset_fall_ns - captured[n]));
+      if (written && captured[n] < reset_fall_ns && after == HANDSHAKE_CYCLES) window_last_open++;
+      if (written && captured[n] < reset_fall_ns && after == HANDSHAKE_CYCLES + 1) window_first_closed++;
     end
   endtask
 

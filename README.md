@@ -121,9 +121,10 @@ passed, 0 failed, in 21 minutes.
   ring cycles, and a hold set while the hold is set), each with bench checks on
   release 1.0: lane +test=profile_reads, lane +test=ring and
   +test=reset_handshake, and top +test=ring. Each check failed when its
-  expectation was moved by one cycle or inverted, except the lane's core-reset
-  window check, which also passes a window one cycle too long (the ring run
-  catches that case).
+  expectation was moved by one cycle or inverted. The lane's core-reset window
+  check requires busy in every open cycle whose header the lane captures before
+  `rst_n` falls and clear from the sixth, so a window one cycle too long or too
+  short fails it.
 - Every one of the lane's 91 DRC windows passed in at least one of fourteen
   draws (run [lane-drc-draws](runs/2026-12-26-lane-drc-draws.rst)).
 - ECO 1 (STATUS bit 3, drained): RTL and bench patches in `eco/eco1/`, the ECO
