@@ -302,7 +302,8 @@ still to be made.
      - The pixel output reports idle only with ``pix_valid`` low, the skid
        buffer empty and no read in flight, and drained needs it.
      - +test=pixlink +then=drained_pixlink (``pix_ready`` held low for
-       thousands of cycles)
+       thousands of cycles, and the last beat taken at each ``clk`` phase of
+       two ring cycles with STATUS reads in every ring cycle around it)
      - covered
    * - U4
      - A release passes the entry and the hold stays set until its header
@@ -313,7 +314,8 @@ still to be made.
        ring cycle after the release's data word passes the entry, and returns
        only if the release is refused.
      - +test=random +seed=2 +then=drained_release (a taken and a refused
-       release)
+       release, a release refused at the entry behind one in flight, and one
+       whose data word comes 33 ring cycles after its header)
      - covered
    * - U5
      - After ``rst_n`` the core fills the color buffer under the hold. A

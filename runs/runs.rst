@@ -181,3 +181,12 @@ clocks until a tree is built. Area is the placed standard-cell area.
      - 0
      - 0
      - 32,699 top cells (168 added, 6 removed, 0 moved), 380 nets rerouted
+   * - `bench-checks <2026-12-26-bench-checks.rst>`_
+     - lane, top
+     - RTL bench, release 1.0 and the ECO's patched copy
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12 of 12 runs at each; 10 bad inputs, each caught

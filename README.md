@@ -134,6 +134,13 @@ passed, 0 failed, in 21 minutes.
   the interface of bit 3 specified beside release 1.0's STATUS, and review rows
   U1 to U6 with their runs. `make ci` also runs the ECO configuration's lock,
   design and bench checks.
+- The ECO bench times bit 3 to the ring's entry and exit cycles: its lag
+  against the pixel link's last beat at every ring cycle and `clk` phase around
+  it (never within one ring cycle, always after three), releases refused at the
+  entry or sent with a late data word, the release window to the exact cycle,
+  `seg_ready` low for 259 rising edges after `rst_n`, and bit 3 high within
+  523 `clk` cycles and three ring cycles after stopped. Each new check failed
+  on a planted fault (run [bench-checks](runs/2026-12-26-bench-checks.rst)).
 
 ### Open
 
@@ -148,13 +155,19 @@ passed, 0 failed, in 21 minutes.
 - Mutant survivor, a listed miss: the `!test_mode` term of the lane ring node's
   crossed reset has no effect at any port under the specified reset lengths
   (lane +test=test_mode and top +test=reset_min were tried).
-- Gaps in the specification of STATUS bit 3 that its bench could not check:
-  where the ring's entry and exit nodes sit in the ring's 35-cycle path (so the
-  lower bound of bit 3's lag is not checked), the cycles between the end of the
-  clear fill and `seg_ready` rising, and how soon the back end must be idle
-  after stopped (the bench allows 1,200 `clk` cycles). The rule for a release
-  refused at the entry or sent with a late data word was specified after the
-  bench was written and has no check.
+- Gaps in the specification of STATUS bit 3: no figure is given for the cycles
+  from the end of the clear fill to `seg_ready` rising, nor for when the fill
+  starts after `rst_n` rises, so the bench holds bit 3 low only until the
+  earliest end of the fill (three edges and 256 cycles after `rst_n` rises, and
+  one ring cycle) and requires it high three ring cycles after `seg_ready`
+  rises. A path that ends a tile is streamed "right after" its composite and a
+  refill starts "as soon as" the back end is idle, with no cycle counts, so the
+  bench takes a stream's beats to cover the composite ahead of it and counts a
+  refill's 256 cycles from the stream's last beat.
+- The ECO bench was tightened after the ECO's sign-off run (run
+  [bench-checks](runs/2026-12-26-bench-checks.rst)). Its bench check passes on
+  the patched RTL, and the ECO's coverage, mutants and netlist runs have not been
+  repeated with it.
 - The drained logic reads the register that drives `pix_valid`, so release
   1.1's `pix_valid` clock-to-output is up to 8.8 ps later than release 1.0's
   at SS (5.4 ps at TT, 4.1 ps at FF), inside the port's budget.
