@@ -795,8 +795,9 @@ First access after each reset
      - Outcome
    * - ``rst_n``
      - beat offered on the segment link
-     - not taken until ``seg_ready`` rises after the clear fill (256 cycles),
-       then taken as beat 0 of a record
+     - not taken until ``seg_ready`` rises after the clear fill, at the 262nd
+       rising edge of ``clk`` at which ``rst_n`` is high, then taken as beat 0
+       of a record
    * - ``rst_n``
      - ``pix_ready`` high
      - no effect, ``pix_valid`` stays low until a tile is streamed

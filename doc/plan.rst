@@ -811,6 +811,12 @@ length (``ring_node_rst_n``), so every node leaves reset at the same edge and
 counts the same words. A word offered at one of the first five edges is dropped
 by every node.
 
+After ``rst_n`` rises, the core leaves reset and runs the clear fill, and
+``seg_ready`` rises at the 262nd rising edge of ``clk`` at which ``rst_n`` is
+high (the 263rd if the first synchronizer flop resolves late). The four edges
+of the synchronizer and the distributed reset, the fill's 256 cycles, and two
+edges that start the fill and register its end make up the count.
+
 Modes and scan
 ~~~~~~~~~~~~~~
 
