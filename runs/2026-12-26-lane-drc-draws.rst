@@ -201,10 +201,19 @@ first row below is the release's draw as reported.
      - 942
      - PASS
      - 4,507
+   * - 4
+     - 483
+     - 193
+     - 1,135
+     - PASS
+     - 4,473
 
-The three top draws together checked 942 of the 2,415 windows (39%), so 1,473
+The four top draws together checked 1,135 of the 2,415 windows (47%), so 1,280
 windows of the top have never been checked. Seeds 2 and 3 alone, from their
-reports, cover 733. The draws overlap heavily because all of them favour the
+reports, cover 733. The draw with ``--seed 4`` (``signoff run
+signoff/rast_top.toml --only drc --seed 4 -j 4 --out build/drc_top/seed_4``)
+ran later, beside the release 1.1 run, on the same GDS (its SHA-256 equals the
+release's input). The draws overlap heavily because all of them favour the
 densely wired windows, and the figure of at most 1,449 given in the release
 record is an upper bound that the draws did not reach. Draws of the ECO's top
 are in the ECO's record.

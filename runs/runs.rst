@@ -171,7 +171,7 @@ clocks until a tree is built. Area is the placed standard-cell area.
      - n/a
      - n/a
      - 0
-     - lane 91 of 91 windows over all draws; top 942 of 2,415 over three draws
+     - lane 91 of 91 windows over all draws; top 1,135 of 2,415 over four draws
    * - `eco1 <2026-12-26-eco1.rst>`_
      - top
      - ECO 1 on the released routed top, its sign-off: SIGNOFF PASS, 30 checks

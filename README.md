@@ -189,11 +189,11 @@ passed, 0 failed, in 21 minutes.
   +9.6 ps hold path. Why the memories' clocks came later was not traced.
 - Estimates: power, IR drop and every memory path rest on the memories'
   typical-only views and the stated macro power. No crosstalk analysis was run.
-- Sign-off's DRC draws a fifth of the top's windows. The three draws on the
-  release layout cover 942 of its 2,415 windows (counted from their cuts, run
-  lane-drc-draws), so 1,473 were never checked. The ECO'd top's sign-off draw
-  and one further draw (`--seed 1`) passed and cover 749 of its windows (run
-  eco1). Further draws of both tops were started and stopped unfinished.
+- Sign-off's DRC draws a fifth of the top's windows. The four draws on the
+  release layout cover 1,135 of its 2,415 windows (counted from their cuts, run
+  lane-drc-draws), so 1,280 were never checked. The ECO'd top's sign-off draw
+  and two further draws passed and cover 957 of its windows. The 168 cells
+  that the ECO placed lie in 76 windows, of which 57 were checked (run eco1).
 
 ## Use
 
