@@ -16,6 +16,9 @@ module rast_top_tb;
   localparam int FILL_CYCLES = 256;
   localparam int RING_MIN_LATENCY = 34;
 
+  // seg_ready rises at this rising edge with rst_n high, and in simulation never one later, as no flop resolves late
+  localparam int READY_EDGE = 262;
+
   localparam real RING_PERIOD_NS = 4.0;
   localparam real RING_PHASE_NS = 1.37;
 
@@ -175,6 +178,9 @@ module rast_top_tb;
   realtime last_clk_rise = 0.0;
   realtime last_ring_rise = 0.0;
   bit core_armed = 1'b0;
+  int releases = 0;
+  int releases_timed = 0;
+  int releases_cut = 0;
   bit core_flushed = 1'b0;
   bit ring_armed = 1'b0;
   realtime core_reset_time = 0.0;
@@ -235,11 +241,15 @@ module rast_top_tb;
   always @(posedge clk) begin
     last_clk_rise = $realtime;
     if (!core_reset_n_seen) begin
+      if (core_armed && core_high_edges > 0 && core_high_edges < READY_EDGE)
+        releases_cut++;
       core_low_edges++;
       core_high_edges = 0;
     end else begin
       core_low_edges = 0;
       core_high_edges++;
+      if (core_armed && core_high_edges == 1)
+        releases++;
     end
   end
 
@@ -324,8 +334,16 @@ module rast_top_tb;
     end
     if (core_reset_n_seen)
       core_flushed = 1'b0;
-    if (core_armed && core_reset_n_seen && core_high_edges < FILL_CYCLES && seg_ready)
-      fail("seg_ready high before the clear fill can have ended");
+
+    // seg_ready rise after each release; a new reset restarts the count, and test_mode leaves no release to count
+    if (core_armed && core_high_edges > 0 && core_high_edges < READY_EDGE && seg_ready !== 1'b0)
+      fail($sformatf("seg_ready high at rising edge %0d with rst_n high, rise expected at edge %0d", core_high_edges,
+                     READY_EDGE));
+    if (core_armed && core_high_edges == READY_EDGE) begin
+      if (seg_ready !== 1'b1)
+        fail($sformatf("seg_ready low at rising edge %0d with rst_n high, after the clear fill", READY_EDGE));
+      releases_timed++;
+    end
 
     // segment source
     if (seg_take) begin
@@ -1833,6 +1851,10 @@ module rast_top_tb;
       fail({"unknown test ", test});
 
     wait_clocks(50);
+    $display("rst_n releases: %0d, seg_ready timed at edge %0d after %0d, %0d cut short by a new reset", releases,
+             READY_EDGE, releases_timed, releases_cut);
+    if (releases_timed + releases_cut != releases)
+      fail("the run ended before seg_ready could be timed after the last rst_n release");
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0 && mismatches == 0) begin
       $display("BENCH PASS");
