@@ -1172,6 +1172,7 @@ module rast_top_tb;
   endtask
 
   task automatic run_reset_min(input string name);
+    int cut;
     load_case(name);
     setup_case(1'b1);
     send_first_tile();
@@ -1206,6 +1207,17 @@ module rast_top_tb;
       seg_gap_percent = 0;
       ready_mode = READY_HIGH;
       recover(kind != 1);
+    end
+
+    // a new reset inside the clear fill, at a random edge and as late as the release's phase allows before edge 262
+    for (int late = 0; late < 2; late++) begin
+      cut = releases_cut;
+      core_reset(0, 1'b1);
+      wait_clocks(late ? READY_EDGE - 2 : $urandom_range(READY_EDGE - 2, 2));
+      core_reset(0, 1'b1);
+      if (releases_cut != cut + 1)
+        fail("the second reset did not fall inside the clear fill");
+      recover(1'b1);
     end
 
     // every cycle of a transfer
