@@ -1,5 +1,5 @@
-Bench checks of STATUS bit 3 and the lane's core-reset window
-=============================================================
+Bench checks of STATUS bit 3, the clear fill and the lane's core-reset window
+=============================================================================
 
 The interface specification now gives the cycles in which the top's entry and
 exit nodes act on a ring word (c + 1 and c + 34 for a word at ``ring_in`` in
@@ -7,7 +7,9 @@ cycle c). The ECO 1 bench patch was tightened to it, and the lane bench's
 core-reset window check was made two-sided. Each new or tightened check was
 first run against a planted fault, in a copy of the RTL or the patched RTL in
 the build folder, or against an expectation moved by one cycle in a copy of
-the bench. None of these copies is committed.
+the bench. None of these copies is committed. The specification then gave the
+edge at which ``seg_ready`` rises after ``rst_n`` (the 262nd), and both top
+benches now check it exactly.
 
 What the checks require
 -----------------------
@@ -30,11 +32,27 @@ and the one after it are both seen. A release refused at the entry behind one
 in flight, and one whose data word comes 33 ring cycles after its header, must
 leave bit 3 high, and one whose data word comes 32 cycles after is taken.
 
-``seg_ready`` must stay low for 259 rising edges after ``rst_n`` rises (three
-synchronizer edges and the 256-cycle fill), and bit 3 low until one ring cycle
-after that. The bench used to hold bit 3 low only until four cycles before
-``seg_ready`` rose, a margin that the specification does not give. The design
-raised ``seg_ready`` at the 262nd edge.
+Bit 3 must stay low until one ring cycle after the earliest end of the clear
+fill, three edges and 256 cycles after ``rst_n`` rises. The bench used to hold
+it low only until four cycles before ``seg_ready`` rose, a margin that the
+specification does not give.
+
+After every ``rst_n`` release that a top bench drives, ``seg_ready`` must be
+low at each rising edge of ``clk`` with ``rst_n`` high up to the 261st and high
+at the 262nd. The check is in release 1.0's bench, and the ECO's patch keeps it
+in place of its own floor of 3 + 256 edges. No flop resolves late in
+simulation, so the 263rd edge is not accepted. A new reset before the 262nd
+edge restarts the count, and under ``test_mode`` the synchronizers are held, so
+the bench sees no release there. The releases cover power-up, resets of the
+minimum length (12 ns) and of 16 cycles, alone and together with
+``ring_rst_n``, in mid-path, in mid-stream, from a random start and in each
+cycle of a transfer between clocks. ``reset_min`` also resets the core twice
+inside a clear fill, after the 128th and the 260th edge, and fails if the
+second reset misses the fill. Each run prints how many releases it timed and
+how many a new reset cut short, and fails if a release is left untimed. The
+twelve runs make 46 releases on release 1.0 and 58 on the ECO. Two of each
+were cut short by the resets inside the fill, and after every other one the
+design raised ``seg_ready`` at the 262nd edge.
 
 After stopped is seen, only the last path's composite can still run out of
 sight of the pixel link: 2 + 1 + 4 x 128 + 8 = 523 ``clk`` cycles. Bit 3 must
@@ -113,6 +131,31 @@ Planted faults
      - lane reset_handshake
      - ``busy 18.0 ns after rst_n fell, 3 ring cycles after a write's data
        word``
+   * - top and ECO: ``seg_ready`` expected at the 261st edge
+     - every run of both benches
+     - ``seg_ready low at rising edge 261 with rst_n high, after the clear
+       fill``, once for each release timed
+   * - top and ECO: ``seg_ready`` expected at the 263rd edge
+     - every run of both benches
+     - ``seg_ready high at rising edge 262 with rst_n high, rise expected at
+       edge 263``, once for each release timed
+   * - top and ECO: the clear fill after a reset starts one cycle late (RTL
+       copy, the back end's reset sets the fill request in place of filling)
+     - every run of both benches
+     - ``seg_ready low at rising edge 262 with rst_n high, after the clear
+       fill``, once for each release timed
+   * - top and ECO: the clear fill one cycle short (RTL copy, fill address
+       reset to 1)
+     - every run of both benches
+     - ``seg_ready high at rising edge 261 with rst_n high, rise expected at
+       edge 262``, then pixel mismatches in reset_core and reset_min
+   * - top: the second reset inside the fill waits 262 cycles
+     - reset_min seed 1
+     - ``the second reset did not fall inside the clear fill``
+   * - top: a run ends with a reset released 50 cycles before its end
+     - directed
+     - ``the run ended before seg_ready could be timed after the last rst_n
+       release``
 
 The one-flop and four-flop faults passed the bench as it stood before (its
 pixel-link run, built with each fault): that check read bit 3 low only up to
@@ -141,13 +184,28 @@ The ECO's twelve runs now simulate for 28.6 s together (23.4 s before), the
 top's 20.4 s and the lane's 0.4 s. The ECO's coverage, mutants and netlist
 runs were not repeated with the new bench.
 
+With the exact ``seg_ready`` check, the two top-level configurations were run
+again (the lane's bench is unchanged).
+
+.. code-block:: text
+
+   rast_top        PASS  bench  16 of 16 items passed, 53 s
+   rast_top_eco1   PASS  bench  16 of 16 items passed, 76 s
+
+The top's twelve runs simulated for 17.5 s together and the ECO's for
+20.5 s. Release 1.0's coverage, mutants and netlist runs were not repeated
+with the new check either.
+
 Not checked
 -----------
 
-The specification gives no figure for the cycles from the end of the clear
-fill to ``seg_ready`` rising, nor for when the fill starts, so bit 3 is
-required high only three ring cycles after ``seg_ready`` rises. Nor does it
-count the cycles between a composite and the stream "right after" it, or
+The specification now times ``seg_ready`` after a core reset, but not the end
+of the clear fill itself, which bit 3 follows. Bit 3 is therefore still held
+low only until the earliest end of the fill and required high three ring
+cycles after ``seg_ready`` rises. The 263rd edge, for a first synchronizer flop
+that resolves late, cannot occur in simulation and is not tested, and no bench
+drives a reset shorter than the minimum. Nor does the specification count the
+cycles between a composite and the stream "right after" it, or
 before a refill that starts "as soon as" the back end is idle. The bench takes
 a stream's beats to cover the composite ahead of it and counts a refill's 256
 cycles from the stream's last beat. Whether the entry refuses a release on its

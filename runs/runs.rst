@@ -189,4 +189,4 @@ clocks until a tree is built. Area is the placed standard-cell area.
      - n/a
      - n/a
      - n/a
-     - 12 of 12 runs at each; 10 bad inputs, each caught
+     - 12 of 12 runs at each; 20 bad inputs, each caught

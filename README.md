@@ -138,9 +138,17 @@ passed, 0 failed, in 21 minutes.
   against the pixel link's last beat at every ring cycle and `clk` phase around
   it (never within one ring cycle, always after three), releases refused at the
   entry or sent with a late data word, the release window to the exact cycle,
-  `seg_ready` low for 259 rising edges after `rst_n`, and bit 3 high within
-  523 `clk` cycles and three ring cycles after stopped. Each new check failed
-  on a planted fault (run [bench-checks](runs/2026-12-26-bench-checks.rst)).
+  and bit 3 high within 523 `clk` cycles and three ring cycles after stopped.
+  Each new check failed on a planted fault (run
+  [bench-checks](runs/2026-12-26-bench-checks.rst)).
+- Both top benches, release 1.0's and the ECO's, require `seg_ready` low at
+  every `clk` edge after an `rst_n` release up to the 261st and high at the
+  262nd, after every release they drive: power-up, minimum-length and longer
+  resets, alone and with `ring_rst_n`, in mid-traffic, and a second reset
+  inside the clear fill. The design meets the figure at all 100 releases
+  timed. The check failed on an expectation moved by one edge either way and
+  on RTL copies whose fill ran one cycle longer or shorter (run
+  [bench-checks](runs/2026-12-26-bench-checks.rst)).
 
 ### Open
 
@@ -155,19 +163,22 @@ passed, 0 failed, in 21 minutes.
 - Mutant survivor, a listed miss: the `!test_mode` term of the lane ring node's
   crossed reset has no effect at any port under the specified reset lengths
   (lane +test=test_mode and top +test=reset_min were tried).
-- Gaps in the specification of STATUS bit 3: no figure is given for the cycles
-  from the end of the clear fill to `seg_ready` rising, nor for when the fill
-  starts after `rst_n` rises, so the bench holds bit 3 low only until the
-  earliest end of the fill (three edges and 256 cycles after `rst_n` rises, and
-  one ring cycle) and requires it high three ring cycles after `seg_ready`
-  rises. A path that ends a tile is streamed "right after" its composite and a
+- Gaps in the specification of STATUS bit 3: `seg_ready` is now timed after
+  `rst_n` (the 262nd edge) and checked exactly, but the end of the clear fill
+  itself, which bit 3 follows, is not. The ECO bench therefore still holds bit
+  3 low only until the earliest end of the fill (three edges and 256 cycles
+  after `rst_n` rises, and one ring cycle) and requires it high three ring
+  cycles after `seg_ready` rises. The 263rd edge, for a late-resolving
+  synchronizer flop, cannot occur in simulation and is not tested. A path that
+  ends a tile is streamed "right after" its composite and a
   refill starts "as soon as" the back end is idle, with no cycle counts, so the
   bench takes a stream's beats to cover the composite ahead of it and counts a
   refill's 256 cycles from the stream's last beat.
-- The ECO bench was tightened after the ECO's sign-off run (run
-  [bench-checks](runs/2026-12-26-bench-checks.rst)). Its bench check passes on
-  the patched RTL, and the ECO's coverage, mutants and netlist runs have not been
-  repeated with it.
+- The ECO bench was tightened after the ECO's sign-off run, and release 1.0's
+  bench after release 1.0's (run
+  [bench-checks](runs/2026-12-26-bench-checks.rst)). Both bench checks pass,
+  and the coverage, mutants and netlist runs have not been repeated with
+  either bench.
 - The drained logic reads the register that drives `pix_valid`, so release
   1.1's `pix_valid` clock-to-output is up to 8.8 ps later than release 1.0's
   at SS (5.4 ps at TT, 4.1 ps at FF), inside the port's budget.
