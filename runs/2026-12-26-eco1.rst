@@ -301,10 +301,10 @@ DRC draws of the ECO'd top
 --------------------------
 
 Besides the sign-off's own draw, ``signoff run signoff/rast_top_eco1.toml
---only drc --seed N -j 4 --out build/drc_eco1/seed_N`` passed with seeds 1 and
-2. Counted by ``scripts/drc_windows.py build/eco1/final.gds
+--only drc --seed N -j 4 --out build/drc_eco1/seed_N`` passed with seeds 1, 2
+and 3. Counted by ``scripts/drc_windows.py build/eco1/final.gds
 build/signoff/rast_top_eco1 build/drc_eco1/seed_1 build/drc_eco1/seed_2
---added build/rast_top/final.def build/eco1/final.def``:
+build/drc_eco1/seed_3 --added build/rast_top/final.def build/eco1/final.def``:
 
 .. code-block:: text
 
@@ -312,14 +312,15 @@ build/signoff/rast_top_eco1 build/drc_eco1/seed_1 build/drc_eco1/seed_2
    build/signoff/rast_top_eco1                  483  483   483 pass   PASS     3984.7
    build/drc_eco1/seed_1                        483  266   749 pass   PARTIAL  4707.5
    build/drc_eco1/seed_2                        483  208   957 pass   PARTIAL  5179.0
-   added cells 168 in 76 windows; checked 57, unchecked 19
-   grid 105 columns x 23 rows, 2415 windows; checked 957, unchecked 1458
+   build/drc_eco1/seed_3                        483  151  1108 pass   PARTIAL  3877.0
+   added cells 168 in 76 windows; checked 61, unchecked 15
+   grid 105 columns x 23 rows, 2415 windows; checked 1108, unchecked 1307
 
 The ``--added`` count takes the logic cells that the ECO placed (fill and
 decap are written again by every route and are left out) and the window that
 holds each cell's origin. It leaves out the wiring of the 380 rerouted nets,
-which crosses further windows. Seed 2 ran after the ECO's record above, beside
-the release 1.1 run.
+which crosses further windows. Seeds 2 and 3 ran after the ECO's record above,
+beside the release 1.1 run.
 
 Own checks
 ----------

@@ -203,8 +203,8 @@ passed, 0 failed, in 21 minutes.
 - Sign-off's DRC draws a fifth of the top's windows. The four draws on the
   release layout cover 1,135 of its 2,415 windows (counted from their cuts, run
   lane-drc-draws), so 1,280 were never checked. The ECO'd top's sign-off draw
-  and two further draws passed and cover 957 of its windows. The 168 cells
-  that the ECO placed lie in 76 windows, of which 57 were checked (run eco1).
+  and three further draws passed and cover 1,108 of its windows. The 168 cells
+  that the ECO placed lie in 76 windows, of which 61 were checked (run eco1).
 
 ## Use
 
