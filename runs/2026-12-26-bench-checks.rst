@@ -181,8 +181,7 @@ of release 1.0 and on the ECO's patched copy.
    rast_top_eco1   PASS  bench  16 of 16 items passed, 93 s
 
 The ECO's twelve runs now simulate for 28.6 s together (23.4 s before), the
-top's 20.4 s and the lane's 0.4 s. The ECO's coverage, mutants and netlist
-runs were not repeated with the new bench.
+top's 20.4 s and the lane's 0.4 s.
 
 With the exact ``seg_ready`` check, the two top-level configurations were run
 again (the lane's bench is unchanged).
@@ -214,3 +213,24 @@ word fall on either side of the end of another's flight is not judged. The
 lane bench cannot check how long a core reset leaves a handshake open between
 ``rst_n`` falling and one ``clk`` period and three ring periods later, where
 either state is allowed.
+
+Coverage, mutants and netlist simulation were then run on the final benches,
+each with its own output folder, on the build of the release 1.1 layouts:
+
+.. code-block:: text
+
+   signoff run signoff/rast_top_eco1.toml --only lock,design,bench,coverage,mutants -j 3
+     PASS  bench        16 of 16 items passed, 251 s
+     PASS  coverage     lines 100 % (977 of 977), branches 100 % (368 of 368)
+     PASS  mutants      all 100 % (30 of 30), control 95 % (19 of 20)
+   signoff run signoff/rast_lane.toml --only bench,gatesim -j 3
+     PASS  gatesim      24 of 24 items passed, 181 s
+   signoff run signoff/rast_top.toml --only bench,gatesim -j 3
+     PASS  gatesim      24 of 24 items passed, 298 s
+   signoff run signoff/rast_top_eco1.toml --only bench,gatesim -j 3
+     PASS  gatesim      24 of 24 items passed, 340 s
+
+The control mutant that survives is the lane ring node's ``!test_mode`` term,
+the known survivor. Coverage and mutants of release 1.0's lane and top with the
+new benches are run by the landing check.
+

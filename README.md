@@ -174,11 +174,11 @@ passed, 0 failed, in 21 minutes.
   refill starts "as soon as" the back end is idle, with no cycle counts, so the
   bench takes a stream's beats to cover the composite ahead of it and counts a
   refill's 256 cycles from the stream's last beat.
-- The ECO bench was tightened after the ECO's sign-off run, and release 1.0's
-  bench after release 1.0's (run
-  [bench-checks](runs/2026-12-26-bench-checks.rst)). Both bench checks pass,
-  and the coverage, mutants and netlist runs have not been repeated with
-  either bench.
+- The benches were tightened after the sign-off runs (run
+  [bench-checks](runs/2026-12-26-bench-checks.rst)). On the final benches, the
+  bench and netlist simulation pass at both levels and on the ECO, and the
+  ECO's coverage (100%) and mutants (100%, control 95%) pass. The sign-off
+  runs of both releases ran the benches of their commit.
 - The drained logic reads the register that drives `pix_valid`, so release
   1.1's `pix_valid` clock-to-output is up to 8.8 ps later than release 1.0's
   at SS (5.4 ps at TT, 4.1 ps at FF), inside the port's budget.
