@@ -378,7 +378,10 @@ Release 1.1 is release 1.0 with one ECO on the routed top. It adds STATUS bit 3
 (drained), which tells a driver that the block has stopped under the hold and
 that the last tile has left through the pixel link. The lane, the pins, the
 outline, the power grid, the clock tree and the placement of every released cell
-are unchanged.
+are unchanged. The figures of this section come from the release 1.1
+run (``make signoff`` on a clean checkout, run release11 in the run records),
+whose rebuilt release 1.0 gave every figure of the release run quoted in the
+sections above.
 
 .. list-table::
    :header-rows: 1

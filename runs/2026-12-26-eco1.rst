@@ -353,12 +353,13 @@ released scan connections between released flops and change the chain lengths
 that the integration notes publish. They are tested through STATUS in
 functional test.
 
-Not run
--------
+Not run in this record
+----------------------
 
 - The one-piece ``make signoff`` from a clean checkout, which rebuilds release
-  1.0, builds the ECO and writes release 1.1's views, so release 1.1 is not
-  declared.
-- The own checks on sign-off's parasitics of the ECO'd top (above).
+  1.0, builds the ECO and writes release 1.1's views. It ran later and passed
+  (record release11), and its own checks read sign-off's parasitics of the
+  ECO'd top.
 - Checks of the rule for a release refused at the entry node or sent with a
-  late data word, which was specified after the bench was written.
+  late data word, which was specified after the bench was written. They were
+  added later (record bench-checks).

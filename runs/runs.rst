@@ -190,3 +190,12 @@ clocks until a tree is built. Area is the placed standard-cell area.
      - n/a
      - n/a
      - 12 of 12 runs at each; 20 bad inputs, each caught
+   * - `release11 <2026-12-26-release11.rst>`_
+     - both
+     - make signoff on c74fcab, release 1.0 rebuilt and ECO 1, every step passed
+     - +31.5 lane, +50.9 top and ECO
+     - 0
+     - +9.6 (FF, all three)
+     - 0
+     - 0
+     - 32,699 ECO'd top cells, IR 2.04% top and 0.496% lane

@@ -20,79 +20,61 @@ built design is [doc/design_review.rst](doc/design_review.rst), and the hand-off
 manual is [doc/integration.rst](doc/integration.rst). Runs are recorded in
 [runs/runs.rst](runs/runs.rst).
 
-## ECO 1 and release 1.1
+## Releases
 
-ECO 1 adds STATUS bit 3 (drained) to release 1.0 as a change on the released
-routed top (interface under STATUS in release 1.1, flow and figures in run
-[eco1](runs/2026-12-26-eco1.rst)). The RTL and bench changes are patches in
-`eco/eco1/`, applied by make to a copy, and `rtl/` stays as released. The ECO
-brings 118 cells into the routed top, removes 6, and moves or resizes no
-released cell. Its own sign-off configuration, `signoff/rast_top_eco1.toml`,
-includes the locked limits of the top and holds the released top with a
-`[frozen]` table. The picture of the ECO'd top marks its added cells:
+Release 1.1 is commit c74fcab. It is release 1.0 with ECO 1, which adds STATUS
+bit 3 (drained) as a change on the released routed top. One uninterrupted
+`make signoff` on a clean clone of c74fcab, with an empty build folder and the
+locked limits and RTL beside it, rebuilt release 1.0 at both levels and signed
+both off, ran the own checks and wrote and checked release 1.0's views, then
+built ECO 1 on the rebuilt top, signed it off, ran the own checks on its layout
+with sign-off's parasitics, and wrote and checked release 1.1's views. Every
+step passed, in 316 minutes (run [release11](runs/2026-12-26-release11.rst)).
+The table below is from that run. Later commits tighten the benches (run
+[bench-checks](runs/2026-12-26-bench-checks.rst)), make the own checks pick
+sign-off's parasitics by the layout's content, count the DRC windows that hold
+the ECO's cells, and change documents. They change no stage key of either
+release's layouts.
+
+Release 1.0 is commit e7244de, signed off by its own one-piece run (run
+[release](runs/2026-12-25-release.rst), 172 minutes). The release 1.1 run
+rebuilt its layouts with the same stage keys, and every figure of its sign-off
+runs equals the one recorded for release 1.0 in `runs/signoff.csv`.
+
+ECO 1 is specified in the interface specification under STATUS in release 1.1,
+and its flow and first sign-off are in run [eco1](runs/2026-12-26-eco1.rst).
+The RTL and bench changes are patches in `eco/eco1/`, applied by make to a
+copy, and `rtl/` stays as released. The ECO brings the patch's 118 cells and 50
+repair buffers into the routed top, removes 6 gates, and moves or resizes no
+released cell. Its sign-off configuration, `signoff/rast_top_eco1.toml`,
+includes the top's locked limits and holds the released top with a `[frozen]`
+table. The picture of the ECO'd top marks the added cells:
 [runs/rast_top_eco1.png](runs/rast_top_eco1.png).
 
-Release 1.1 is not yet declared. Its one-piece `make signoff` from a clean
-checkout, which rebuilds release 1.0, builds the ECO and writes release 1.1's
-views, has not been run. The figures below come from the stages and runs named
-in the table, on the build of commit 1d0bbd8. Later commits change documents,
-records and a picture target, and no stage key.
+| Target | Limit | Lane | Top, release 1.0 | Top, release 1.1 |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 27 checks | PASS, 29 checks (levels among them) | PASS, 30 checks (frozen, goals and levels among them) |
+| Size | lane 28,000 cells, top 17,000 of its own (ceilings 56,000 and 34,000) | 28,971 synthesized, 5,504 flops; 31,979 placed | 20,447 synthesized, 6,166 flops; 32,537 placed | 20,946 synthesized; 32,699 placed |
+| All levels | about 465,000 placed cells | | 544,201 placed (16 x 31,979 + 32,537) | 544,363 placed |
+| Outline | lane 2:1 at 58%, 7,420 to 7,550 um2; top at most 240,000 um2 | 122.688 x 61.020 um, 7,486.4 um2, 57.98% | 1,046.304 x 226.800 um, 237,301.7 um2 | unchanged |
+| ECO goals | cells moved 0; added at most 236, nets rerouted at most 496 | | | 0 moved, 0 resized; 168 added, 6 removed; 380 nets rerouted; M8, M9, V7, V8 unchanged |
+| Setup at SS, 888.9 ps | no negative slack | +31.5 ps | +50.9 ps | +50.9 ps |
+| Hold at SS and FF | no negative slack | +24.8 ps SS, +9.6 ps FF | +31.7 ps SS, +9.6 ps FF | +31.7 ps SS, +9.6 ps FF |
+| Shift mode, 100 MHz | no negative slack | setup +6.70 ns | setup +3.53 ns | setup +3.52 ns |
+| Insertion delay | at most 595 ps, every sink and corner | | clk 540.8 ps SS, 434.5 TT, 383.8 FF; ring_clk 442.0 ps SS | clk 540.6 ps SS, 434.3 TT, 383.8 FF; ring_clk 442.1 ps SS |
+| Skew | 100 ps block-wide, 80 ps within a lane | | clk 73.7 ps, 17.9 ps within a lane; ring_clk 44.7 ps | clk 73.5 ps, 17.9 ps within a lane; ring_clk 44.7 ps |
+| Flat timing with the lanes | no negative slack | | setup +31.5 ps SS, hold +24.8 ps SS, +9.6 ps FF; across lane boundaries setup +200.8 ps, hold +20.0 ps | the same; across lane boundaries hold +19.8 ps |
+| SLVT share | at most 32% per level | 20.14% | 11.46% | 11.57% |
+| Slice-column registers | at least 60% of lane flops, within 1 um in every lane | 3,718 of 5,504 (67.6%) | worst 0.000 um in all 16 instances | the same |
+| Static IR drop | 0.5% lane, 2.5% top | 0.438% VDD, 0.496% VSS | 2.04% VDD, 1.84% VSS | 2.04% VDD, 1.84% VSS |
+| Power (estimate) | | 10.85 mW | 262.64 mW at TT | 262.66 mW at TT |
+| Capsule and quadratic rates | at least 95% of peak | | 100.04% and 100.10% | 100.04% and 100.10%, every release 1.0 run bit-exact |
+| Coverage, mutants | sign-off's bars | 100% lines and branches; mutants 100% (control 95%) | the same | the same |
+| Scan shift through every chain | exact | 2,695, 2,694, 115 | 23,045 (three chains), 23,046, 1,025, 1,024 | the same; the 3 new registers are outside the chains |
+| Four-state reset | no control output unknown | none, RTL and netlist | none, RTL and netlist | none, patched RTL and netlist |
+| Hand-off views | checked against the layout | Liberty within 2.0 ps (1,248 arcs a corner), LEF, netlist proved | Liberty within 8.75 ps (1,380 arcs a corner), LEF, netlist proved in two steps | LEF byte for byte release 1.0's; Liberty within 8.75 ps (1,380 arcs a corner), netlist proved equal to the patched RTL in two steps |
+| Landing check | passes | | | `make ci` on a fresh clone of e4dd227: 9 passed, 0 failed, in 15.3 minutes |
 
-| Target | Limit | ECO'd top | Run |
-|---|---|---|---|
-| Sign-off, ECO'd top | SIGNOFF PASS | SIGNOFF PASS, 30 checks (equiv against the patched RTL's synthesis, rtl, crossings with the new synchronizer, bench, coverage, mutants, frozen, slack, electrical, IR, DRC, LVS) | eco1 |
-| Frozen start | released routed top | ports, pins, pin order, outline, placement and clock tree kept, with 6 removed gates and 3 new registers excepted; M8, M9, V7, V8 held | eco1 |
-| Cells moved | 0 (goal) | 0, and 0 resized | eco1 |
-| Cells added | at most 236 (goal, from 118 synthesized cells) | 168 (118 from the patch's synthesis, 50 repair buffers), 6 removed | eco1 |
-| Nets rerouted | at most 496 (goal, from 248 nets) | 380 | eco1 |
-| Setup at SS, 888.9 ps | no negative slack | +50.9 ps (release 1.0: +50.9 ps) | eco1 |
-| Hold at SS and FF | no negative slack | +31.7 ps SS, +9.6 ps FF (unchanged) | eco1 |
-| Shift mode, 100 MHz | no negative slack | setup +3.52 ns | eco1 |
-| Static IR drop | 2.5% top | 2.04% VDD, 1.84% VSS (unchanged) | eco1 |
-| Power | estimate | 262.66 mW at TT (release 1.0: 262.64 mW) | eco1 |
-| Capsule and quadratic rates | at least 95% of peak | 100.04% and 100.10%, every release 1.0 run bit-exact on the patched design | eco1 (bench) |
-| Coverage, mutants | sign-off's bars | 100% lines and branches, mutants 100% (control 95%) | eco1 |
-| Own checks on the ECO's layout | as release 1.0 | all pass, with the lane's sign-off parasitics and the check's own extraction of the ECO'd top (sign-off's parasitics of the top were not read, see Open): clk insertion 540.6 ps SS, 434.3 TT, 383.8 FF; ring_clk 442.1 ps SS; skew 73.5 ps block-wide, 17.9 ps in a lane; flat timing func SS setup +31.5 ps, hold +24.8 ps, FF hold +9.6 ps; SLVT top 11.57%; scan shift exact in every chain (23,045 x3, 23,046, 1,025, 1,024; the 3 new registers are outside the chains); four-state clean on the patched RTL and netlist | eco1 |
-| Hand-off views of 1.1 | checked like 1.0's | LEF byte for byte release 1.0's; Liberty within 8.75 ps of the flat timing run (1,380 arcs a corner); netlist proved equal to the patched RTL in two steps | eco1 |
-| Landing check | passes | `make ci` on a fresh clone of 1d0bbd8: 9 passed, 0 failed, in 21.5 minutes beside the ECO's sign-off; on 4f8c5a9: 9 passed, 0 failed, in 17.9 minutes | eco1 |
-
-## Release 1.0
-
-Release 1.0 is commit e7244de. One uninterrupted `make signoff` on a
-clean clone of that commit, with an empty build folder, built both levels to
-GDS, gave SIGNOFF PASS at the lane (26 checks) and at the top (28 checks, the
-levels check among them), passed every own check on sign-off's parasitics, and
-built and checked the hand-off views, in 172 minutes (run release in
-[runs/](runs/2026-12-25-release.rst)). Later commits change documents only, and
-no stage key. The figures below are from that run. The landing check (`make
-ci`) passed on a fresh clone of the same commit, beside the release run: 8
-passed, 0 failed, in 21 minutes.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 26 checks | release |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release |
-| Lane size | 28,000 cells planned (ceiling 56,000) | 28,971 synthesized cells, 5,504 flops; 31,979 placed | release |
-| Top own size | 17,000 cells planned (ceiling 34,000) | 20,447 synthesized cells, 6,166 flops; 32,537 placed | release |
-| All levels | about 465,000 placed cells | 483,917 synthesized (16 x 28,967 + 20,445, sign-off's count without buffers and ties); 544,201 placed (16 x 31,979 + 32,537) | release |
-| Lane outline | 2:1 at 58%, die 7,420 to 7,550 um2 | 122.688 x 61.020 um, 7,486.4 um2, 57.98% | release |
-| Top outline | at most 240,000 um2 | 1,046.304 x 226.800 um, 237,301.7 um2 | release |
-| Setup at SS, 888.9 ps | no negative slack | lane +31.5 ps, top +50.9 ps | release |
-| Hold at SS and FF | no negative slack | lane +9.6 ps, top +9.6 ps (FF) | release |
-| Shift mode, 100 MHz | no negative slack | top setup +3.53 ns | release |
-| Insertion delay | at most 595 ps, every sink and corner | clk 540.8 ps SS, 434.5 TT, 383.8 FF; ring_clk 442.0 ps SS | release |
-| Skew | 100 ps block-wide, 80 ps within a lane | clk 73.7 ps block-wide, 17.9 ps within a lane (SS); ring_clk 44.7 ps | release |
-| Flat timing across the hierarchy | no negative slack | func setup +31.5 ps SS, hold +24.8 ps SS, +9.6 ps FF; across lane boundaries setup +200.8 ps, hold +20.0 ps | release |
-| SLVT share | at most 32% per level | lane 20.14%, top 11.46% | release |
-| Slice-column registers | at least 60% of lane flops, within 1 um in every lane | 3,718 of 5,504 (67.6%), worst 0.000 um in all 16 instances | release |
-| Static IR drop | 2.5% top, 0.5% lane | top 2.04% VDD, 1.84% VSS; lane 0.438% VDD, 0.496% VSS | release |
-| Power | estimate | 262.6 mW at TT (lane 10.85 mW) | release |
-| Capsule and quadratic rates | at least 95% of peak | 100.04% and 100.10% | release (bench) |
-| Bit-exact against the model | every run | every lane and top run, on RTL and netlists | release |
-| Coverage, mutants | sign-off's bars | 100% lines and branches, mutants 100% (control 95%) at both levels | release |
-| Scan shift through every chain | exact | lane 2,695, 2,694, 115; top 23,045 (three chains), 23,046, 1,025, 1,024 | release |
-| Four-state reset | no control output unknown | none, on RTL and netlists of both levels | release |
-| DRC, further draws | pass | `--seed 2` and `--seed 3` on the release layout: pass, 483 of 2,415 windows each | drc-seeds |
 
 ### Closed
 
@@ -105,7 +87,10 @@ passed, 0 failed, in 21 minutes.
 - Lane outline from the frozen netlist at 57.98%, held by the floorplan check to
   within 0.5 points, and the top rebuilt around it.
 - The top's inserted buffers fell from 29,463 to 11,698 (run top-buffers).
-- SIGNOFF PASS at both levels, every own check passing, in one `make signoff`.
+- SIGNOFF PASS at both levels, every own check passing, in one `make signoff`,
+  for release 1.0 and again, with ECO 1 signed off and its own checks on
+  sign-off's parasitics, for release 1.1. The release 1.1 run rebuilt release
+  1.0's hand-off views byte for byte.
 - Hand-off views of both levels (`make handoff`), each checked against its
   layout by the project's own scripts (`make handoff-checks`): the lane's
   Liberty within 2.0 ps and the top's within 8.75 ps of the timing runs, the
@@ -152,14 +137,6 @@ passed, 0 failed, in 21 minutes.
 
 ### Open
 
-- Release 1.1: the one-piece `make signoff` from a clean checkout has not been
-  run, so release 1.1 is not declared.
-- The own checks on the ECO's layout read the check's own extraction of the
-  ECO'd top. The final DEF was written again after the ECO's sign-off, with the
-  same content (its SHA-256 equals the one in sign-off's report), and the check
-  takes the newer date as a change. The one-piece run reads sign-off's
-  parasitics.
-
 - Mutant survivor, a listed miss: the `!test_mode` term of the lane ring node's
   crossed reset has no effect at any port under the specified reset lengths
   (lane +test=test_mode and top +test=reset_min were tried).
@@ -190,7 +167,11 @@ passed, 0 failed, in 21 minutes.
   on the earlier outline and the rise is not analysed), top hold +9.6 ps at FF
   on the pixel output to the color buffer's address, and the top's view of
   `pix_ready` at 8.75 ps from the timing run against a 10 ps tolerance.
-- The placed cell count, 544,201 over both levels, is 17% above the estimate
+- ECO 1's three new registers are plain flops outside the scan chains, so the
+  chains keep release 1.0's lengths (reason in the integration notes). The ECO
+  holds only M8, M9, V7 and V8 unchanged: the router also moves released
+  neighbours' wires on M1 to M7 (run eco1).
+- The placed cell count, 544,201 over both levels (544,363 in release 1.1), is 17% above the estimate
   of about 465,000. Scan flops, the clock trees, and setup, slew and hold repair
   add about 3,000 cells to each lane and 12,000 to the top beyond synthesis.
 - Block-wide `clk` skew rose from 55.3 ps to 73.7 ps with the wider lane. The
@@ -229,7 +210,8 @@ minutes on 15 cores for release 1.0. It then builds ECO 1 on the released top
 (`make eco1-gds eco1-views`), runs `signoff` on it, runs the own checks on its
 layout (`make eco1-own-checks`), writes release 1.1's views to
 `build/handoff/1.1` (`make eco1-handoff`, which also compares its LEF with
-release 1.0's) and checks them (`make eco1-handoff-checks`). Other targets:
+release 1.0's) and checks them (`make eco1-handoff-checks`). The whole run
+took 316 minutes on 15 cores for release 1.1. Other targets:
 `make check-lane`, `make views-lane`, `make gds-lane`,
 `make place-top check-top`, `make gds-top views-top`, `make buffers-top`,
 `make own-checks-bad`, `make handoff-checks`, `make handoff-checks-bad`,
