@@ -301,10 +301,11 @@ DRC draws of the ECO'd top
 --------------------------
 
 Besides the sign-off's own draw, ``signoff run signoff/rast_top_eco1.toml
---only drc --seed N -j 4 --out build/drc_eco1/seed_N`` passed with seeds 1, 2
-and 3. Counted by ``scripts/drc_windows.py build/eco1/final.gds
+--only drc --seed N -j 4 --out build/drc_eco1/seed_N`` passed with seeds 1 to
+4. Counted by ``scripts/drc_windows.py build/eco1/final.gds
 build/signoff/rast_top_eco1 build/drc_eco1/seed_1 build/drc_eco1/seed_2
-build/drc_eco1/seed_3 --added build/rast_top/final.def build/eco1/final.def``:
+build/drc_eco1/seed_3 build/drc_eco1/seed_4 --added build/rast_top/final.def
+build/eco1/final.def``:
 
 .. code-block:: text
 
@@ -313,13 +314,15 @@ build/drc_eco1/seed_3 --added build/rast_top/final.def build/eco1/final.def``:
    build/drc_eco1/seed_1                        483  266   749 pass   PARTIAL  4707.5
    build/drc_eco1/seed_2                        483  208   957 pass   PARTIAL  5179.0
    build/drc_eco1/seed_3                        483  151  1108 pass   PARTIAL  3877.0
-   added cells 168 in 76 windows; checked 61, unchecked 15
-   grid 105 columns x 23 rows, 2415 windows; checked 1108, unchecked 1307
+   build/drc_eco1/seed_4                        483  163  1271 pass   PARTIAL  4094.3
+   added cells 168 in 76 windows; checked 65, unchecked 11
+   unchecked with added cells: 5,15 6,8 6,13 8,11 18,9 27,9 48,8 69,13 71,13 91,15 97,15
+   grid 105 columns x 23 rows, 2415 windows; checked 1271, unchecked 1144
 
 The ``--added`` count takes the logic cells that the ECO placed (fill and
 decap are written again by every route and are left out) and the window that
 holds each cell's origin. It leaves out the wiring of the 380 rerouted nets,
-which crosses further windows. Seeds 2 and 3 ran after the ECO's record above,
+which crosses further windows. Seeds 2 to 4 ran after the ECO's record above,
 beside the release 1.1 run.
 
 Own checks

@@ -73,7 +73,7 @@ table. The picture of the ECO'd top marks the added cells:
 | Scan shift through every chain | exact | 2,695, 2,694, 115 | 23,045 (three chains), 23,046, 1,025, 1,024 | the same; the 3 new registers are outside the chains |
 | Four-state reset | no control output unknown | none, RTL and netlist | none, RTL and netlist | none, patched RTL and netlist |
 | Hand-off views | checked against the layout | Liberty within 2.0 ps (1,248 arcs a corner), LEF, netlist proved | Liberty within 8.75 ps (1,380 arcs a corner), LEF, netlist proved in two steps | LEF byte for byte release 1.0's; Liberty within 8.75 ps (1,380 arcs a corner), netlist proved equal to the patched RTL in two steps |
-| Landing check | passes | | | `make ci` on a fresh clone of e4dd227: 9 passed, 0 failed, in 15.3 minutes |
+| Landing check | passes | | | `make ci` on a fresh clone of 1c1c765: 9 passed, 0 failed, in 17.7 minutes |
 
 
 ### Closed
@@ -184,8 +184,8 @@ table. The picture of the ECO'd top marks the added cells:
 - Sign-off's DRC draws a fifth of the top's windows. The four draws on the
   release layout cover 1,135 of its 2,415 windows (counted from their cuts, run
   lane-drc-draws), so 1,280 were never checked. The ECO'd top's sign-off draw
-  and three further draws passed and cover 1,108 of its windows. The 168 cells
-  that the ECO placed lie in 76 windows, of which 61 were checked (run eco1).
+  and four further draws passed and cover 1,271 of its windows. The 168 cells
+  that the ECO placed lie in 76 windows, of which 65 were checked (run eco1).
 
 ## Use
 
