@@ -332,6 +332,8 @@ own-four-state-bad:
 include flow/checks/handoff.mk
 include tools/eco.mk
 include flow/eco/eco1.mk
+include tools/eco2.mk
+include flow/eco/eco2.mk
 
 # sign-off of both levels from this checkout: each level to GDS and views, the sign-off command on
 # the lane and then on the top, which needs the lane's pass on the same layout, the own checks on
