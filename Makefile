@@ -335,31 +335,19 @@ include flow/eco/eco1.mk
 include tools/eco2.mk
 include flow/eco/eco2.mk
 
-# sign-off of both levels from this checkout: each level to GDS and views, the sign-off command on
-# the lane and then on the top, which needs the lane's pass on the same layout, the own checks on
-# the final layouts and sign-off's parasitics, and the hand-off views and their checks; then ECO 1
-# on the released top, its sign-off, own checks and the views of release 1.1. Every step runs, and
-# the target fails if any step failed
+# sign-off of every level from this checkout: each level to GDS and views, the sign-off command on
+# the lane, ECO 2's lane, the top, ECO 1's top and ECO 2's top, one at a time, beside the layouts,
+# the hand-off views of releases 1.0, 1.1 and 1.2 with their checks, and the own checks on the final
+# layouts and sign-off's parasitics (scripts/signoff_schedule.sh). Every step runs, and the target
+# fails if any step failed. The top's sign-off needs the lane's pass on the same layout
 SIGNOFF_THREADS := 8
 # a run that changes the layout records its figures in runs/signoff.csv, which is then committed;
 # SIGNOFF_RECORD= checks them against the committed file instead
 SIGNOFF_RECORD := --record
+# the schedule calls make by this name, so that make -n lists the target and runs nothing
+SCHEDULE_MAKE := $(MAKE) --no-print-directory
 
 .PHONY: signoff
 signoff:
-	@failed=""; \
-	step() { name=$$1; shift; echo "== $$name"; start=$$(date +%s); \
-		"$$@" || failed="$$failed $$name"; echo "== $$name $$(( $$(date +%s) - start )) s"; }; \
-	step lane_layout $(MAKE) --no-print-directory gds-lane views-lane; \
-	step lane_signoff signoff run signoff/rast_lane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(LANE_SIGNOFF); \
-	step top_layout $(MAKE) --no-print-directory gds-top views-top; \
-	step top_signoff signoff run signoff/rast_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(TOP_SIGNOFF); \
-	step own_checks $(MAKE) --no-print-directory signoff-own; \
-	step handoff $(MAKE) --no-print-directory handoff; \
-	step handoff_checks $(MAKE) --no-print-directory handoff-checks; \
-	step eco1_layout $(MAKE) --no-print-directory eco1-gds eco1-views; \
-	step eco1_signoff signoff run signoff/rast_top_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(ECO1_SIGNOFF); \
-	step eco1_own_checks $(MAKE) --no-print-directory eco1-own-checks; \
-	step eco1_handoff $(MAKE) --no-print-directory eco1-handoff; \
-	step eco1_handoff_checks $(MAKE) --no-print-directory eco1-handoff-checks; \
-	[ -z "$$failed" ] || { echo "make signoff failed:$$failed"; exit 1; }; echo "make signoff: pass"
+	SCHEDULE_MAKE='$(SCHEDULE_MAKE)' SIGNOFF_THREADS=$(SIGNOFF_THREADS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) \
+		SCHEDULE_DIR=build/signoff_schedule scripts/signoff_schedule.sh

@@ -12,6 +12,19 @@ rast_lane,setup_slack_ns,0.031461
 rast_lane,synth_cells,28971
 rast_lane,timed_endpoints,22140
 rast_lane,wire_length_um,179869
+rast_lane_eco2,cell_area_um2,4983.49
+rast_lane_eco2,core_area_um2,7289.18
+rast_lane_eco2,die_area_um2,7486.42
+rast_lane_eco2,excepted_endpoints,3232
+rast_lane_eco2,exceptions,14
+rast_lane_eco2,hold_slack_ns,0.009802
+rast_lane_eco2,max_delays_ns,10.8889
+rast_lane_eco2,period_ns,0.8889
+rast_lane_eco2,power_mw,10.6511
+rast_lane_eco2,setup_slack_ns,0.010207
+rast_lane_eco2,synth_cells,28971
+rast_lane_eco2,timed_endpoints,22140
+rast_lane_eco2,wire_length_um,179869
 rast_top,bench_capsule_rate_pct,100.04
 rast_top,bench_cycles,10658
 rast_top,bench_quadratic_rate_pct,100.1

@@ -150,7 +150,8 @@ eco2-top-views: $(foreach corner,ss tt ff,$(ECO2_TOP)/.view_$(corner).$(ECO2_TOP
 ECO2_LANE_SIGNOFF := build/signoff/rast_lane_eco2
 ECO2_TOP_SIGNOFF := build/signoff/rast_top_eco2
 ECO2_OWN_DIR := build/own_checks/eco2
-ECO2_LEVELS := LANE_DIR=$(ECO2_LANE) TOP_DIR=$(ECO2_TOP) TOP_RTL='$(ECO1_RTL)'
+ECO2_LEVELS := LANE_DIR=$(ECO2_LANE) LANE_LEF=$(ECO2_LANE)/rast_lane.lef LANE_LIB=$(ECO2_LANE)/rast_lane_ss.lib TOP_DIR=$(ECO2_TOP) \
+	TOP_RTL='$(ECO1_RTL)'
 
 .PHONY: eco2-own-checks eco2-handoff eco2-handoff-checks
 
