@@ -11,7 +11,7 @@ ECO2_PAIRS := $(ECO2_DIR)/threshold_pairs.tsv
 # setup slack at SS that every swap leaves, in ps, for each level; runs/2026-12-26-eco2.rst derives
 # them from the spread between the flow's extraction and sign-off's
 ECO2_LANE_MARGIN := 5.0
-ECO2_TOP_MARGIN := 15.0
+ECO2_TOP_MARGIN := 50.0
 # cells per batch, one pass a size
 ECO2_BATCHES := 3000 500 100
 
@@ -183,16 +183,15 @@ eco2-handoff-checks:
 # sign-off's, for each level (runs/2026-12-26-eco2.rst)
 .PHONY: eco2-spread-lane eco2-spread-top
 
-# $(1) folder, $(2) environment, $(3) command
+# $(1) folder, $(2) environment, $(3) command, $(4) sign-off's folder of the released layout
 define eco2_spread
 	@mkdir -p $(1)/logs
 	$(2) ECO_SPREAD_DIR=$(1) $(3) > $(1)/logs/spread.log 2>&1 || { tail -n 30 $(1)/logs/spread.log; exit 1; }
-	$(PYTHON) scripts/extraction_spread.py $(1)/flow.tsv $(1)/signoff.tsv
+	$(PYTHON) scripts/extraction_spread.py $(1)/flow.tsv $(4)/timing/func/SS/sta.tsv
 endef
 
 eco2-spread-lane:
-	$(call eco2_spread,$(ECO2_DIR)/spread_lane,$(ECO2_LANE_SWAP_ENV) ECO_SIGNOFF_SPEF=$(LANE_SIGNOFF)/parasitics/SS.spef,$(call pnr_stage,eco2_check,flow/eco/spread.tcl))
+	$(call eco2_spread,$(ECO2_DIR)/spread_lane,$(ECO2_LANE_SWAP_ENV),$(call pnr_stage,eco2_check,flow/eco/spread.tcl),$(LANE_SIGNOFF))
 
 eco2-spread-top:
-	$(call eco2_spread,$(ECO2_DIR)/spread_top,$(ECO2_TOP_SWAP_ENV) LANE_LIB=$(LANE_DIR)/rast_lane_ss.lib \
-		ECO_SIGNOFF_SPEF=$(ECO1_SIGNOFF)/parasitics/SS.spef,$(call eco2_top_stage,eco2_check,flow/eco/spread.tcl))
+	$(call eco2_spread,$(ECO2_DIR)/spread_top,$(ECO2_TOP_SWAP_ENV) LANE_LIB=$(LANE_DIR)/rast_lane_ss.lib,$(call eco2_top_stage,eco2_check,flow/eco/spread.tcl),$(ECO1_SIGNOFF))

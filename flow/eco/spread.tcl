@@ -15,16 +15,12 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# setup slack at SS of every endpoint within 300 ps, with the flow's extraction and then with sign-off's
-proc endpoint_slacks {file} {
-    set table [open $file w]
-    puts $table "endpoint\tslack_ps"
-    foreach path_end [find_timing_paths -path_delay max -corner ss -slack_max 300 -group_path_count 1000000 -endpoint_path_count 1] {
-        puts $table "[get_full_name [$path_end pin]]\t[format %.3f [expr {[$path_end slack] * 1e12}]]"
-    }
-    close $table
-}
+# setup slack at SS of every endpoint within 300 ps with the flow's own extraction, for comparison
+# with sign-off's timing of the same layout
 read_spef $::env(ECO_START_SPEF)
-endpoint_slacks $::env(ECO_SPREAD_DIR)/flow.tsv
-read_spef $::env(ECO_SIGNOFF_SPEF)
-endpoint_slacks $::env(ECO_SPREAD_DIR)/signoff.tsv
+set table [open $::env(ECO_SPREAD_DIR)/flow.tsv w]
+puts $table "endpoint\tslack_ps"
+foreach path_end [find_timing_paths -path_delay max -corner ss -slack_max 300 -group_path_count 1000000 -endpoint_path_count 1] {
+    puts $table "[get_full_name [$path_end pin]]\t[format %.3f [expr {[$path_end slack] * 1e12}]]"
+}
+close $table

@@ -20,9 +20,8 @@ read_spef $::env(ECO_START_SPEF)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# setup slack at SS that every swap must leave, in ps. Sign-off's extraction of the released
-# layouts gave at most 1.7 ps less slack than the flow's own at any endpoint, and both time with
-# the same 5% derate; the rest is sign-off's own timer against this one
+# setup slack at SS that every swap must leave, in ps, set from the most that the flow's own
+# extraction and timer read above sign-off at any endpoint of the released layout
 set setup_margin $::env(ECO_SETUP_MARGIN)
 # a cell is tried only where its slack covers twice the table's delay loss, since its output
 # slew also slows the cells that it drives
@@ -30,7 +29,7 @@ set loss_guard 2.0
 # batches shrink from pass to pass; a cell taken back in one pass is tried again in the next,
 # since most go back only for sharing a path with another cell of their batch
 set batch_sizes $::env(ECO_BATCHES)
-set max_rounds [expr {[info exists ::env(ECO_MAX_ROUNDS)] ? $::env(ECO_MAX_ROUNDS) : 40}]
+set max_rounds 40
 
 # threshold pairs: next higher threshold, leakage and delay loss of each master
 set pairs {}
@@ -61,14 +60,16 @@ proc violations {} {
 }
 
 # start state
+# an endpoint that starts below the margin keeps its own slack as its floor
 set start_setup [worst_ps ss max]
 set hold_floor [dict create ss [worst_ps ss min] ff [worst_ps ff min]]
 set start_violations [violations]
-puts [format "start: setup ss %.1f ps, hold ss %.1f ps, hold ff %.1f ps, slew/cap/fanout violations %s" \
-    $start_setup [dict get $hold_floor ss] [dict get $hold_floor ff] $start_violations]
-if {$start_setup < $setup_margin} {
-    error "the start misses the swap margin of $setup_margin ps by itself ([format %.1f $start_setup] ps)"
+set below_margin {}
+foreach path_end [find_timing_paths -path_delay max -corner ss -slack_max $setup_margin -group_path_count 100000 -endpoint_path_count 1] {
+    dict set below_margin [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]
 }
+puts [format "start: setup ss %.1f ps, hold ss %.1f ps, hold ff %.1f ps, slew/cap/fanout violations %s, %d endpoints below the margin" \
+    $start_setup [dict get $hold_floor ss] [dict get $hold_floor ff] $start_violations [dict size $below_margin]]
 
 # candidates: standard cells with a higher threshold; the clock tree's buffers, inverters and
 # gates stay as released, so insertion delay and skew stay too
@@ -284,8 +285,16 @@ for {set pass_round 1} {$pass_round <= $max_rounds} {incr pass_round} {
         set ends {}
         foreach {side corner floor} $floors {
             foreach path_end [find_timing_paths -path_delay $side -corner $corner -slack_max $floor -group_path_count 100000 -endpoint_path_count 1] {
+                set end_floor $floor
+                set name [get_full_name [$path_end pin]]
+                if {$side eq "max" && [dict exists $below_margin $name]} {
+                    set end_floor [expr {[dict get $below_margin $name] - 0.05}]
+                    if {[$path_end slack] * 1e12 >= $end_floor} {
+                        continue
+                    }
+                }
                 lappend failing $path_end
-                lappend ends [list [$path_end pin] $side $corner $floor]
+                lappend ends [list [$path_end pin] $side $corner $end_floor]
             }
         }
         set limit_change [expr {[violations] ne $start_violations}]
@@ -362,6 +371,7 @@ close $report
 set summary [open $out/reports/eco2_summary.txt w]
 puts $summary [format "margin_ps %.1f" $setup_margin]
 puts $summary [format "start_setup_ss_ps %.1f" $start_setup]
+puts $summary "start_endpoints_below_margin [dict size $below_margin]"
 puts $summary [format "start_hold_ss_ps %.1f" [dict get $hold_floor ss]]
 puts $summary [format "start_hold_ff_ps %.1f" [dict get $hold_floor ff]]
 foreach key [lsort [dict keys $reach]] {
