@@ -57,3 +57,19 @@ rast_top_eco1,setup_slack_ns,0.050863
 rast_top_eco1,synth_cells,20946
 rast_top_eco1,timed_endpoints,35094
 rast_top_eco1,wire_length_um,890266
+rast_top_eco2,bench_capsule_rate_pct,100.04
+rast_top_eco2,bench_cycles,10658
+rast_top_eco2,bench_quadratic_rate_pct,100.1
+rast_top_eco2,cell_area_um2,4686.1
+rast_top_eco2,core_area_um2,99740.3
+rast_top_eco2,die_area_um2,237302
+rast_top_eco2,excepted_endpoints,184
+rast_top_eco2,exceptions,16
+rast_top_eco2,hold_slack_ns,0.009726
+rast_top_eco2,max_delays_ns,16.3334
+rast_top_eco2,period_ns,0.8889
+rast_top_eco2,power_mw,259.395
+rast_top_eco2,setup_slack_ns,0.009655
+rast_top_eco2,synth_cells,20946
+rast_top_eco2,timed_endpoints,35094
+rast_top_eco2,wire_length_um,890266
