@@ -958,7 +958,7 @@ the middle of the band.
      - 556.24
    * - color buffer
      - MY, R0
-     - 893.76, 934.48
+     - 907.584, 948.304
 
 The macros of each pair face each other's pins across one channel. Rows stop
 4 um from a memory's pin edge, and 2 um from its other edges and from the lane
@@ -1112,7 +1112,7 @@ a few tenths of a percent.
        pitch. Each memory has its own M5 straps at a 2.7 um pitch and its own
        M6 straps
    * - M7
-     - 0.544 um straps at a 10.748 um pitch over the whole die, with one VDD
+     - 0.544 um straps at a 10.892 um pitch (a twelfth of the lane pitch) over the whole die, with one VDD
        and VSS pair in every channel
    * - M8, M9
      - 1.6 um straps at a 12.5 um pitch
