@@ -334,9 +334,10 @@ include tools/eco.mk
 include flow/eco/eco1.mk
 include tools/eco2.mk
 include flow/eco/eco2.mk
+include flow/checks/leakage.mk
 
 # sign-off of every level from this checkout: each level to GDS and views, the sign-off command on
-# the lane, ECO 2's lane, the top, ECO 1's top and ECO 2's top, one at a time, beside the layouts,
+# the lane, ECO 2's lane, ECO 2's top, ECO 1's top and the top, one at a time, beside the layouts,
 # the hand-off views of releases 1.0, 1.1 and 1.2 with their checks, and the own checks on the final
 # layouts and sign-off's parasitics (scripts/signoff_schedule.sh). Every step runs, and the target
 # fails if any step failed. The top's sign-off needs the lane's pass on the same layout

@@ -47,15 +47,15 @@ signoff_run() {
 }
 
 # one whole sign-off at a time: the lane's first, then release 1.2's, whose faults are the likeliest,
-# then the two released tops
+# then release 1.1's top, so that its own checks and the leakage comparison run beside the last one
 signoff_stream() {
     step lane_signoff signoff_run rast_lane
     wait_for eco2_lane_layout
     step eco2_lane_signoff signoff_run rast_lane_eco2
     wait_for eco2_top_layout
     step eco2_top_signoff signoff_run rast_top_eco2
-    step top_signoff signoff_run rast_top
     step eco1_signoff signoff_run rast_top_eco1
+    step top_signoff signoff_run rast_top
 }
 
 # the layouts that the sign-offs wait for, then each release's views and their checks, then the own
@@ -70,10 +70,11 @@ build_stream() {
     step eco1_handoff $SCHEDULE_MAKE eco1-handoff eco1-handoff-checks
     wait_for eco2_lane_signoff eco2_top_signoff
     step eco2_own_checks $SCHEDULE_MAKE eco2-own-checks
-    wait_for lane_signoff top_signoff
-    step own_checks $SCHEDULE_MAKE signoff-own
     wait_for eco1_signoff
     step eco1_own_checks $SCHEDULE_MAKE eco1-own-checks
+    step eco2_leakage $SCHEDULE_MAKE eco2-leakage
+    wait_for lane_signoff top_signoff
+    step own_checks $SCHEDULE_MAKE signoff-own
 }
 
 step lane_layout $SCHEDULE_MAKE gds-lane views-lane

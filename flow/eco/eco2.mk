@@ -195,3 +195,20 @@ eco2-spread-lane:
 
 eco2-spread-top:
 	$(call eco2_spread,$(ECO2_DIR)/spread_top,$(ECO2_TOP_SWAP_ENV) LANE_LIB=$(LANE_DIR)/rast_lane_ss.lib,$(call eco2_top_stage,eco2_check,flow/eco/spread.tcl),$(ECO1_SIGNOFF))
+
+# the block's leakage at SS (16 lanes and the top) and each level's power and leakage by class and
+# unit, release 1.1 against 1.2; release 1.2 must hold at most half of release 1.1's
+ECO2_LEAKAGE_DIR := build/leakage
+
+.PHONY: eco2-leakage
+
+eco2-leakage:
+	$(MAKE) --no-print-directory leakage-ss-lane leakage-ss-top LEAKAGE_DIR=$(ECO2_LEAKAGE_DIR)/1.1 \
+		LEAKAGE_LANE_SIGNOFF=$(LANE_SIGNOFF) LEAKAGE_TOP_SIGNOFF=$(ECO1_SIGNOFF) LEAKAGE_LANE_LIB_SS=$(LANE_DIR)/rast_lane_ss.lib
+	$(MAKE) --no-print-directory leakage-ss-lane leakage-ss-top LEAKAGE_DIR=$(ECO2_LEAKAGE_DIR)/1.2 \
+		LEAKAGE_LANE_SIGNOFF=$(ECO2_LANE_SIGNOFF) LEAKAGE_TOP_SIGNOFF=$(ECO2_TOP_SIGNOFF) LEAKAGE_LANE_LIB_SS=$(ECO2_LANE)/rast_lane_ss.lib
+	$(PYTHON) scripts/leakage_report.py --lane-signoff $(ECO2_LANE_SIGNOFF) --top-signoff $(ECO2_TOP_SIGNOFF) \
+		--lane-ss $(ECO2_LEAKAGE_DIR)/1.2/lane_ss.tsv --top-ss $(ECO2_LEAKAGE_DIR)/1.2/top_ss.tsv --label 'release 1.2' \
+		--before-lane-signoff $(LANE_SIGNOFF) --before-top-signoff $(ECO1_SIGNOFF) --before-lane-ss $(ECO2_LEAKAGE_DIR)/1.1/lane_ss.tsv \
+		--before-top-ss $(ECO2_LEAKAGE_DIR)/1.1/top_ss.tsv --before-label 'release 1.1' --at-most 0.5 \
+		--out $(ECO2_LEAKAGE_DIR)/release12.rst
