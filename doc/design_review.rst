@@ -6,16 +6,19 @@ concrete cases through it and recomputing its budgets. Findings R1 to R13 were
 fixed in the plan. A second review of the revised plan found S1 to S4, which are
 fixed in the specification. Checks of the built design against the
 specification found T1 to T5. The change of release 1.1 (STATUS bit 3, drained)
-was reviewed in the same way, and its hazards are U1 to U6. No requirement was
-eased.
+was reviewed in the same way, and its hazards are U1 to U6. The leakage
+recovery of release 1.2 (ECO 2, a threshold swap on both released levels) has
+hazards V1 to V5. No requirement was eased.
 
 Testbench runs are named by their plusargs, and lane runs are marked as such.
 A row R, S or T marked covered has passed in the release run's sign-off of both
 levels, in which all 12 top runs and all 11 lane runs pass, with coverage and
 mutants. Rows U1 to U6 are covered by the ECO's sign-off run (run eco1 in
 runs/), whose bench runs the release's 12 top runs on the patched design with
-the drained runs behind six of them. A row marked open names the run that is
-still to be made.
+the drained runs behind six of them. Rows V1 to V5 are covered by the sign-off
+runs of ``rast_lane_eco2`` and ``rast_top_eco2``, the own checks and the
+hand-off checks of release 1.2 (run eco2 in runs/). A row marked open names the
+run that is still to be made.
 
 .. list-table::
    :header-rows: 1
@@ -336,4 +339,63 @@ still to be made.
        side's hold set, so either reset takes it low at once.
      - +test=reset_ring +then=drained_resets, +test=reset_min +seed=1
        +then=drained_first (a read in the first ring cycle after each reset)
+     - covered
+   * - V1
+     - A swap is timed at SS and FF in the functional mode only. A path that
+       keeps its slack there can still fall below zero at TT, or in shift mode
+       through the scan inputs, where the swap did not look.
+     - high
+     - The swap's own check times shift mode with sign-off's case analysis
+       and holds it to the same floors. Sign-off times every corner and mode
+       of both levels on the swapped layouts.
+     - ``swap_check`` of both levels; sign-off's slack check at SS, TT and FF
+       in func and shift (``rast_lane_eco2``, ``rast_top_eco2``)
+     - covered
+   * - V2
+     - A swap inside the lane slows a path that crosses the lane's boundary.
+       The lane sees only its port budget (30% of the period outside), so the
+       top's register at the other end can lose slack that neither level's
+       swap measured.
+     - high
+     - The lane keeps its port budgets at sign-off, the top is swapped and
+       signed off on the swapped lane's views, and flat timing reads both
+       netlists with sign-off's parasitics across the boundary.
+     - sign-off's port budgets of ``rast_lane_eco2``; ``rast_top_eco2``'s
+       slack with the swapped lane's Liberty; flat timing across lane
+       boundaries in the own checks on the ECO 2 layouts
+     - covered
+   * - V3
+     - A swap lowers a hold slack. A higher threshold's smaller input pin
+       speeds up its driver, a register's clock pin of another threshold
+       loads its clock leaf differently, and a register's hold time changes
+       with its threshold.
+     - high
+     - The swap times hold at SS and FF after every batch and takes back the
+       batch's cells on the path, on its nets and on its clock leaves until
+       no hold slack lies below the start's worst at that corner.
+     - the swap's rounds; sign-off's hold at SS and FF of both levels against
+       release 1.1's worst
+     - covered
+   * - V4
+     - The lane's Liberty that the top is swapped and signed off with differs
+       from the swapped lane's layout, for example when the top reads release
+       1.1's lane views.
+     - medium
+     - The top's swap, its final stage and ``rast_top_eco2`` name the views
+       written from the swapped lane's final database, and the hand-off check
+       compares those views with a timing run of that layout.
+     - ``eco2-handoff-checks`` (lane Liberty against its timing run at SS,
+       TT and FF); ``rast_top_eco2``'s levels check
+     - covered
+   * - V5
+     - Neighbours of different thresholds meet at their cell edges, and a swap
+       changes the threshold layers in most DRC windows.
+     - medium
+     - The deck's only threshold rule forbids the layers to overlap
+       (VT.AUX.2), and the threshold layer of each of the kit's 212 SL and 212
+       L cells lies inside the cell's outline in the kit's layouts, so
+       abutting cells cannot overlap. The deck still runs on every window of
+       the lane.
+     - sign-off's DRC of both levels, and ``--seed`` draws of the swapped lane
+       until all 91 of its windows are checked
      - covered

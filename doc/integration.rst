@@ -425,6 +425,61 @@ published chain lengths. Their logic is tested through STATUS in functional
 test.
 
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with leakage recovered by a threshold swap (ECO 2)
+on both levels. Cells of the lane and of the top's own logic moved to a higher
+threshold (SLVT to LVT or RVT, LVT to RVT) where their paths kept their slack.
+Every cell keeps its place, pins and wires, and the register map, the
+programming sequence, the ports and pins, the outline, the power grid, the
+clock tree's cells and the scan chains are those of release 1.1. The figures
+of this section come from the ECO's sign-off runs and checks (run eco2 in the
+run records). Release 1.2 is declared once one ``make signoff`` of its commit
+passes from a clean checkout, which has not yet run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Change from release 1.1
+   * - register map, programming
+     - none
+   * - ports and pins
+     - none. The LEF of both levels is byte for byte that of release 1.1
+   * - netlist
+     - the same cells and connections. 8,977 of the lane's 31,979 cells
+       and 5,636 of the top's 32,699 changed threshold, which their names
+       show (``_ASAP7_75t_R``, ``_L``, ``_SL``). SLVT is now 4.62% of the
+       lane's cells (20.14%) and 2.38% of the top's (11.57%)
+   * - timing model
+     - the same pins, arcs and constraints, written again from the swapped
+       layouts. At the hand-off checks' table points, the lane's clock-to-output
+       arcs are up to 38.3 ps later at SS (21.2 ps at TT, 11.5 ps at FF, on
+       ``ring_out_data``), its setup arcs up to 97.7 ps larger at SS (on
+       ``scan_en``) and its hold arcs up to 37.9 ps smaller. The top's
+       clock-to-output arcs are up to 50.7 ps later at SS (27.7 ps at TT,
+       15.0 ps at FF, on ``pix_data``), its setup arcs up to 97.3 ps larger
+       (on ``scan_en``) and its hold arcs up to 39.2 ps smaller. The insertion
+       arcs move by less than 0.2 ps. Each level still meets its port budgets
+       at sign-off (``scripts/view_diff.py`` gives the arc by arc change)
+   * - leakage and power
+     - leakage at TT: lane 0.0376 mW (0.0973 mW in release 1.1), top 1.053 mW
+       (1.0926 mW, of which 1.031 mW is the memories' typical view, which no
+       swap changes). Power at TT on the workload: lane 10.65 mW (10.85), top
+       259.39 mW (262.66). The block's leakage at the slow corner, 16 lanes and
+       the top, is 5.89 mW (11.90 mW in release 1.1)
+   * - GDS, SPEF, SDC
+     - written again from the swapped layouts. The threshold layers change
+       inside the cells' outlines only
+   * - lane
+     - release 1.2's own lane views, which the top of release 1.2 is timed
+       and signed off with
+
+``make eco2-handoff`` writes release 1.2's views to ``build/handoff/1.2``.
+
+
 Hand-off views
 --------------
 

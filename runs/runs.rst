@@ -199,3 +199,39 @@ clocks until a tree is built. Area is the placed standard-cell area.
      - 0
      - 0
      - 32,699 ECO'd top cells, IR 2.04% top and 0.496% lane
+   * - `margins <2026-12-26-margins.rst>`_
+     - both
+     - release 1.1's layouts and sign-off output, traced; nothing built
+     - n/a
+     - n/a
+     - +9.6 (FF, traced)
+     - n/a
+     - n/a
+     - lane VSS drop 0.496% traced to two clock buffers on one rail segment
+   * - `eco2 <2026-12-26-eco2.rst>`_
+     - lane
+     - ECO 2 swap on the released lane, its sign-off: SIGNOFF PASS, 28 checks
+     - +10.2
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 8,977 of 31,979 cells resized, leakage 38.6% of release 1.1's, 91 of 91 DRC windows
+   * - `eco2 <2026-12-26-eco2.rst>`_
+     - top
+     - first swap (15 ps margin), sign-off inside the first one-piece run
+     - -27.4
+     - -750.9
+     - not reached
+     - 0
+     - not reached
+     - setup failed on 50 endpoints into the color buffer; run stopped at 3,359 s
+   * - `eco2 <2026-12-26-eco2.rst>`_
+     - top
+     - ECO 2 swap (50 ps margin) on release 1.1's top, its sign-off: SIGNOFF PASS, 30 checks
+     - +9.7
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 5,636 of 32,699 cells resized, block leakage at SS 49.5% of release 1.1's
