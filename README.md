@@ -22,6 +22,20 @@ manual is [doc/integration.rst](doc/integration.rst). Runs are recorded in
 
 ## Releases
 
+Release 1.2 is built and signed off at both levels but not yet declared. It is
+release 1.1 with ECO 2, which recovers leakage by moving cells of the lane and
+of the top's own logic to a higher threshold where their paths keep their
+slack, with every cell's place, pins and wires held (run
+[eco2](runs/2026-12-26-eco2.rst)). Its sign-off runs, `rast_lane_eco2` and
+`rast_top_eco2`, both give SIGNOFF PASS, and its own checks and hand-off
+checks pass. The block's leakage at the slow corner fell from 11.90 mW to
+5.89 mW (49.5%). `make signoff` now signs off all five configurations and
+writes and checks three releases' views in two streams. Its first one-piece run
+was stopped after the top's first swap failed sign-off, and no one-piece run
+of the final commit has been made, so release 1.2 waits for one. The figures
+of release 1.2 below come from the ECO's own sign-off runs, own checks and
+hand-off checks, on layouts that commit 5435f68 builds byte for byte.
+
 Release 1.1 is commit c74fcab. It is release 1.0 with ECO 1, which adds STATUS
 bit 3 (drained) as a change on the released routed top. One uninterrupted
 `make signoff` on a clean clone of c74fcab, with an empty build folder and the
@@ -30,11 +44,9 @@ both off, ran the own checks and wrote and checked release 1.0's views, then
 built ECO 1 on the rebuilt top, signed it off, ran the own checks on its layout
 with sign-off's parasitics, and wrote and checked release 1.1's views. Every
 step passed, in 316 minutes (run [release11](runs/2026-12-26-release11.rst)).
-The table below is from that run. Later commits tighten the benches (run
-[bench-checks](runs/2026-12-26-bench-checks.rst)), make the own checks pick
-sign-off's parasitics by the layout's content, count the DRC windows that hold
-the ECO's cells, and change documents. They change no stage key of either
-release's layouts.
+The figures of releases 1.0 and 1.1 below are from that run. Later commits
+change no stage key of either release's layouts: ECO 2's stages and scripts
+are new files.
 
 Release 1.0 is commit e7244de, signed off by its own one-piece run (run
 [release](runs/2026-12-25-release.rst), 172 minutes). The release 1.1 run
@@ -51,29 +63,38 @@ includes the top's locked limits and holds the released top with a `[frozen]`
 table. The picture of the ECO'd top marks the added cells:
 [runs/rast_top_eco1.png](runs/rast_top_eco1.png).
 
-| Target | Limit | Lane | Top, release 1.0 | Top, release 1.1 |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 27 checks | PASS, 29 checks (levels among them) | PASS, 30 checks (frozen, goals and levels among them) |
-| Size | lane 28,000 cells, top 17,000 of its own (ceilings 56,000 and 34,000) | 28,971 synthesized, 5,504 flops; 31,979 placed | 20,447 synthesized, 6,166 flops; 32,537 placed | 20,946 synthesized; 32,699 placed |
-| All levels | about 465,000 placed cells | | 544,201 placed (16 x 31,979 + 32,537) | 544,363 placed |
-| Outline | lane 2:1 at 58%, 7,420 to 7,550 um2; top at most 240,000 um2 | 122.688 x 61.020 um, 7,486.4 um2, 57.98% | 1,046.304 x 226.800 um, 237,301.7 um2 | unchanged |
-| ECO goals | cells moved 0; added at most 236, nets rerouted at most 496 | | | 0 moved, 0 resized; 168 added, 6 removed; 380 nets rerouted; M8, M9, V7, V8 unchanged |
-| Setup at SS, 888.9 ps | no negative slack | +31.5 ps | +50.9 ps | +50.9 ps |
-| Hold at SS and FF | no negative slack | +24.8 ps SS, +9.6 ps FF | +31.7 ps SS, +9.6 ps FF | +31.7 ps SS, +9.6 ps FF |
-| Shift mode, 100 MHz | no negative slack | setup +6.70 ns | setup +3.53 ns | setup +3.52 ns |
-| Insertion delay | at most 595 ps, every sink and corner | | clk 540.8 ps SS, 434.5 TT, 383.8 FF; ring_clk 442.0 ps SS | clk 540.6 ps SS, 434.3 TT, 383.8 FF; ring_clk 442.1 ps SS |
-| Skew | 100 ps block-wide, 80 ps within a lane | | clk 73.7 ps, 17.9 ps within a lane; ring_clk 44.7 ps | clk 73.5 ps, 17.9 ps within a lane; ring_clk 44.7 ps |
-| Flat timing with the lanes | no negative slack | | setup +31.5 ps SS, hold +24.8 ps SS, +9.6 ps FF; across lane boundaries setup +200.8 ps, hold +20.0 ps | the same; across lane boundaries hold +19.8 ps |
-| SLVT share | at most 32% per level | 20.14% | 11.46% | 11.57% |
-| Slice-column registers | at least 60% of lane flops, within 1 um in every lane | 3,718 of 5,504 (67.6%) | worst 0.000 um in all 16 instances | the same |
-| Static IR drop | 0.5% lane, 2.5% top | 0.438% VDD, 0.496% VSS | 2.04% VDD, 1.84% VSS | 2.04% VDD, 1.84% VSS |
-| Power (estimate) | | 10.85 mW | 262.64 mW at TT | 262.66 mW at TT |
-| Capsule and quadratic rates | at least 95% of peak | | 100.04% and 100.10% | 100.04% and 100.10%, every release 1.0 run bit-exact |
-| Coverage, mutants | sign-off's bars | 100% lines and branches; mutants 100% (control 95%) | the same | the same |
-| Scan shift through every chain | exact | 2,695, 2,694, 115 | 23,045 (three chains), 23,046, 1,025, 1,024 | the same; the 3 new registers are outside the chains |
-| Four-state reset | no control output unknown | none, RTL and netlist | none, RTL and netlist | none, patched RTL and netlist |
-| Hand-off views | checked against the layout | Liberty within 2.0 ps (1,248 arcs a corner), LEF, netlist proved | Liberty within 8.75 ps (1,380 arcs a corner), LEF, netlist proved in two steps | LEF byte for byte release 1.0's; Liberty within 8.75 ps (1,380 arcs a corner), netlist proved equal to the patched RTL in two steps |
-| Landing check | passes | | | `make ci` on a fresh clone of 1c1c765: 9 passed, 0 failed, in 17.7 minutes |
+ECO 2 changes no RTL, bench or workload: its configurations name the lane's and
+ECO 1's designs, so its power comes from release 1.1's activity. It is a make
+stage on each released routed database (`make eco2-lane`, `make eco2-top`),
+whose sign-off configurations, `signoff/rast_lane_eco2.toml` and
+`signoff/rast_top_eco2.toml`, include the locked limits and hold the released
+databases with `[frozen]` tables (every layer, the placement, the clock tree
+and the logic) and leakage and power goals.
+
+| Target | Limit | Lane, releases 1.0 and 1.1 | Top, release 1.0 | Top, release 1.1 | Lane, release 1.2 | Top, release 1.2 |
+|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 27 checks | PASS, 29 checks (levels among them) | PASS, 30 checks (frozen, goals and levels among them) | PASS, 28 checks (frozen and goals among them) | PASS, 30 checks (frozen, goals and levels among them) |
+| Size | lane 28,000 cells, top 17,000 of its own (ceilings 56,000 and 34,000) | 28,971 synthesized, 5,504 flops; 31,979 placed | 20,447 synthesized, 6,166 flops; 32,537 placed | 20,946 synthesized; 32,699 placed | unchanged; 8,977 cells moved to a higher threshold | unchanged; 5,636 cells moved to a higher threshold |
+| All levels | about 465,000 placed cells | | 544,201 placed (16 x 31,979 + 32,537) | 544,363 placed | | 544,363 placed |
+| Outline | lane 2:1 at 58%, 7,420 to 7,550 um2; top at most 240,000 um2 | 122.688 x 61.020 um, 7,486.4 um2, 57.98% | 1,046.304 x 226.800 um, 237,301.7 um2 | unchanged | unchanged | unchanged |
+| ECO goals | ECO 1: cells moved 0, added at most 236, nets rerouted at most 496; ECO 2: moved, added, removed and rerouted 0 | | | 0 moved, 0 resized; 168 added, 6 removed; 380 nets rerouted; M8, M9, V7, V8 unchanged | 0 moved, added or removed; 0 nets rerouted; 8,977 resized; every layer M1 to M9, Pad, V0 to V9 unchanged | 0 moved, added or removed; 0 nets rerouted; 5,636 resized; every layer unchanged |
+| Setup at SS, 888.9 ps | no negative slack | +31.5 ps | +50.9 ps | +50.9 ps | +10.2 ps | +9.7 ps |
+| Hold at SS and FF | no negative slack | +24.8 ps SS, +9.6 ps FF | +31.7 ps SS, +9.6 ps FF | +31.7 ps SS, +9.6 ps FF | +26.0 ps SS, +9.8 ps FF | +31.7 ps SS, +9.7 ps FF |
+| Shift mode, 100 MHz | no negative slack | setup +6.70 ns | setup +3.53 ns | setup +3.52 ns | setup +6.65 ns | setup +3.50 ns |
+| Insertion delay | at most 595 ps, every sink and corner | | clk 540.8 ps SS, 434.5 TT, 383.8 FF; ring_clk 442.0 ps SS | clk 540.6 ps SS, 434.3 TT, 383.8 FF; ring_clk 442.1 ps SS | | clk 540.6 ps SS, 434.3 TT, 383.8 FF; ring_clk 442.1 ps SS |
+| Skew | 100 ps block-wide, 80 ps within a lane | | clk 73.7 ps, 17.9 ps within a lane; ring_clk 44.7 ps | clk 73.5 ps, 17.9 ps within a lane; ring_clk 44.7 ps | | clk 73.5 ps, 18.0 ps within a lane; ring_clk 44.7 ps |
+| Flat timing with the lanes | no negative slack | | setup +31.5 ps SS, hold +24.8 ps SS, +9.6 ps FF; across lane boundaries setup +200.8 ps, hold +20.0 ps | the same; across lane boundaries hold +19.8 ps | | setup +9.7 ps SS, hold +26.0 ps SS, +9.7 ps FF; across lane boundaries setup +66.7 ps, hold +24.3 ps |
+| SLVT share | at most 32% per level | 20.14% | 11.46% | 11.57% | 4.62% | 2.38% |
+| Slice-column registers | at least 60% of lane flops, within 1 um in every lane | 3,718 of 5,504 (67.6%) | worst 0.000 um in all 16 instances | the same | the same places | worst 0.000 um in all 16 instances |
+| Static IR drop | 0.5% lane, 2.5% top | 0.438% VDD, 0.496% VSS | 2.04% VDD, 1.84% VSS | 2.04% VDD, 1.84% VSS | 0.437% VDD, 0.495% VSS | 2.04% VDD, 1.84% VSS |
+| Power (estimate) | | 10.85 mW | 262.64 mW at TT | 262.66 mW at TT | 10.65 mW | 259.39 mW at TT |
+| Leakage, TT and SS (SS is the project's own figure) | release 1.2: at most half of release 1.1's, for the lane, the top's own cells and the block at SS | 0.097 mW TT, 0.652 mW SS | | 1.093 mW TT (own cells 0.061, memories 1.031), 1.462 mW SS; block 11.90 mW SS | 0.038 mW TT (38.6%), 0.292 mW SS | 1.053 mW TT (own cells 0.022, 35%), 1.214 mW SS; block 5.89 mW SS (49.5%) |
+| Capsule and quadratic rates | at least 95% of peak | | 100.04% and 100.10% | 100.04% and 100.10%, every release 1.0 run bit-exact | | 100.04% and 100.10% |
+| Coverage, mutants | sign-off's bars | 100% lines and branches; mutants 100% (control 95%) | the same | the same | the same, on release 1.1's benches | the same, on release 1.1's benches |
+| Scan shift through every chain | exact | 2,695, 2,694, 115 | 23,045 (three chains), 23,046, 1,025, 1,024 | the same; the 3 new registers are outside the chains | exact on the swapped netlist: 2,695, 2,694, 115 | exact on the swapped netlists: 23,045 (three chains), 23,046, 1,025, 1,024 |
+| Four-state reset | no control output unknown | none, RTL and netlist | none, RTL and netlist | none, patched RTL and netlist | none, RTL and netlist (the swap changes no function) | none, patched RTL and netlist |
+| Hand-off views | checked against the layout | Liberty within 2.0 ps (1,248 arcs a corner), LEF, netlist proved | Liberty within 8.75 ps (1,380 arcs a corner), LEF, netlist proved in two steps | LEF byte for byte release 1.0's; Liberty within 8.75 ps (1,380 arcs a corner), netlist proved equal to the patched RTL in two steps | LEF byte for byte release 1.1's; Liberty within 2.11 ps (1,248 arcs a corner), netlist proved | LEF byte for byte release 1.1's; Liberty within 6.29 ps (1,380 arcs a corner), netlist proved equal to the patched RTL in two steps |
+| Landing check | passes | | | `make ci` on a fresh clone of 1c1c765: 9 passed, 0 failed, in 17.7 minutes | | `make ci` on a fresh clone of 5435f68: 11 passed, 0 failed, in 21.4 minutes (beside the top's DRC draws) |
 
 
 ### Closed
@@ -134,8 +155,43 @@ table. The picture of the ECO'd top marks the added cells:
   timed. The check failed on an expectation moved by one edge either way and
   on RTL copies whose fill ran one cycle longer or shorter (run
   [bench-checks](runs/2026-12-26-bench-checks.rst)).
+- ECO 2 (leakage recovery by threshold swap) on both released levels: the swap
+  as a make stage on each released routed database, sign-off configurations
+  with `[frozen]` tables over every layer, the placement, the clock tree and
+  the logic, SIGNOFF PASS at both levels with every goal met (lane leakage
+  38.6% of release 1.1's, the top's own cells 35%, the block at SS 49.5%),
+  the own checks and release 1.2's hand-off checks passing, and every one of
+  the swapped lane's 91 DRC windows passing in one of thirteen draws (run
+  [eco2](runs/2026-12-26-eco2.rst)). The swap's margins are derived from the
+  flow's timing of the released layouts against sign-off's own: 5 ps at the
+  lane and 50 ps at the top. Review rows V1 to V5 name the runs for ECO 2's
+  hazards.
+- The power breakdown at TT and SS by threshold class and unit for both
+  levels, before and after ECO 2, as the project's own script
+  (`make eco2-leakage`, which fails unless the block's leakage at SS is at
+  most half of release 1.1's).
+- The two thin margins of release 1.1 traced to their causes (run
+  [margins](runs/2026-12-26-margins.rst)): the memories' clock pins hang on
+  buffers of their own after the tree is balanced on the registers alone, and
+  the lane's worst VSS node lies under two adjacent clock buffers.
+- `make signoff` runs in two streams, one sign-off at a time beside the
+  layouts, views and own checks (`scripts/signoff_schedule.sh`).
 
 ### Open
+
+- Release 1.2 is not declared: no one-piece `make signoff` of the final commit
+  has run. The first one-piece run stopped when the top's first swap (15 ps
+  margin) failed setup at sign-off by 27.4 ps; the top was swapped again with a
+  50 ps margin and passed on its own. The five-hour bound of the whole run is
+  an estimate (about 4.9 hours from the step times on record), not shown.
+- ECO 2's top was signed off with `-j 10` on its own, and its lane's sign-off
+  ran on its own and inside the stopped one-piece run. The own checks and
+  hand-off checks of release 1.2 ran on their own, beside other work.
+- The swapped top's DRC: sign-off's draw and two `--seed` draws passed and
+  checked 957 of its 2,415 windows, so 1,458 were never drawn (run eco2).
+- The swap leaves the top's worst hold path (+9.7 ps at FF, pixel output to the
+  color buffer's address) as it was; the swap took its one LVT cell back, and
+  which floor did so was not traced.
 
 - Mutant survivor, a listed miss: the `!test_mode` term of the lane ring node's
   crossed reset has no effect at any port under the specified reset lengths
@@ -163,10 +219,12 @@ table. The picture of the ECO'd top marks the added cells:
   the old nor the new profile, if that request is in flight across the write.
   At the top this cannot happen, since writes are taken only while the
   dispatcher is stopped with nothing in flight.
-- Thin margins: the lane's IR drop on VSS (0.496% against 0.5%; it was 0.41%
-  on the earlier outline and the rise is not analysed), top hold +9.6 ps at FF
-  on the pixel output to the color buffer's address, and the top's view of
-  `pix_ready` at 8.75 ps from the timing run against a 10 ps tolerance.
+- Thin margins, traced but not changed (run margins): the lane's IR drop on
+  VSS (0.495% against 0.5% after ECO 2), top hold +9.7 ps at FF on the pixel
+  output to the color buffer's address, and release 1.1's top view of
+  `pix_ready` at 8.75 ps from the timing run against a 10 ps tolerance (6.29
+  ps in release 1.2). ECO 2 leaves setup at +10.2 ps (lane) and +9.7 ps (top)
+  at SS, where release 1.1 had +31.5 and +50.9 ps.
 - ECO 1's three new registers are plain flops outside the scan chains, so the
   chains keep release 1.0's lengths (reason in the integration notes). The ECO
   holds only M8, M9, V7 and V8 unchanged: the router also moves released
@@ -175,10 +233,10 @@ table. The picture of the ECO'd top marks the added cells:
   of about 465,000. Scan flops, the clock trees, and setup, slew and hold repair
   add about 3,000 cells to each lane and 12,000 to the top beyond synthesis.
 - Block-wide `clk` skew rose from 55.3 ps to 73.7 ps with the wider lane. The
-  registers alone spread 54.6 ps at SS. The memories' clock pins arrive up to
-  19 ps after the latest register, and at FF the color buffer's clock comes
-  16.5 ps after the register that drives its address, which is the top's
-  +9.6 ps hold path. Why the memories' clocks came later was not traced.
+  registers alone spread 54.6 ps at SS, and the memories' clock pins arrive up
+  to 19 ps after the latest register, because each hangs on a buffer of its
+  own with its 25 to 50 fF pin load after the tree was balanced (run
+  margins).
 - Estimates: power, IR drop and every memory path rest on the memories'
   typical-only views and the stated macro power. No crosstalk analysis was run.
 - Sign-off's DRC draws a fifth of the top's windows. The four draws on the
@@ -194,30 +252,31 @@ The test command, which CI runs on a clean checkout:
     make ci
 
 It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants`
-at both levels, the ECO configuration's lock, design and bench checks on the
-patched copy, the lane flow through placement with the project's floorplan,
-scan and slice-column checks, the equivalence proof of the placed lane netlist,
-the top flow through placement with its floorplan check, and
-`signoff run --early` on each placed level. It ends with a line
+at both levels, ECO 1's lock, design and bench checks on the patched copy, the
+lock and design checks of both ECO 2 configurations (whose benches are the
+lane's and ECO 1's, which run above), the lane flow through placement with the
+project's floorplan, scan and slice-column checks, the equivalence proof of the
+placed lane netlist, the top flow through placement with its floorplan check,
+and `signoff run --early` on each placed level. It ends with a line
 `N passed, N failed`.
 
-`make signoff` builds both levels from the checkout to GDS, runs `signoff` on
-the lane and then on the top (recording their figures in `runs/signoff.csv`),
-runs the project's own checks (`make signoff-own`) on the final layouts with
-sign-off's parasitics, writes the hand-off views (`make handoff`) to
-`build/handoff` and checks them (`make handoff-checks`). That part took 172
-minutes on 15 cores for release 1.0. It then builds ECO 1 on the released top
-(`make eco1-gds eco1-views`), runs `signoff` on it, runs the own checks on its
-layout (`make eco1-own-checks`), writes release 1.1's views to
-`build/handoff/1.1` (`make eco1-handoff`, which also compares its LEF with
-release 1.0's) and checks them (`make eco1-handoff-checks`). The whole run
-took 316 minutes on 15 cores for release 1.1. Other targets:
-`make check-lane`, `make views-lane`, `make gds-lane`,
-`make place-top check-top`, `make gds-top views-top`, `make buffers-top`,
-`make own-checks-bad`, `make handoff-checks`, `make handoff-checks-bad`,
-`make picture-final-lane`, `make picture-final-top`, `make equiv-lane`,
-`make eco1-sources`, `make eco1-cones`, `make eco1-layout`, `make eco1-final`,
-`make eco1-picture`.
+`make signoff` builds every level and ECO from the checkout to GDS and views,
+runs `signoff` on the lane, ECO 2's lane, ECO 2's top, ECO 1's top and the top,
+one at a time, recording their figures in `runs/signoff.csv`, and beside them
+writes and checks the hand-off views of releases 1.2, 1.0 and 1.1
+(`build/handoff/1.2`, `build/handoff`, `build/handoff/1.1`), runs the own checks
+on each release's final layouts with sign-off's parasitics, and compares the
+leakage of releases 1.1 and 1.2 (`make eco2-leakage`). Each step's log and
+times are in `build/signoff_schedule`. Release 1.1's sequential run took 316
+minutes on 15 cores; the two-stream run is estimated at about 4.9 hours and
+has not yet run to the end. Other targets: `make check-lane`, `make views-lane`,
+`make gds-lane`, `make place-top check-top`, `make gds-top views-top`,
+`make buffers-top`, `make own-checks-bad`, `make handoff-checks`,
+`make handoff-checks-bad`, `make picture-final-lane`, `make picture-final-top`,
+`make equiv-lane`, `make eco1-sources`, `make eco1-cones`, `make eco1-layout`,
+`make eco1-final`, `make eco1-picture`, `make eco2-lane`, `make eco2-top`,
+`make eco2-own-checks`, `make eco2-handoff`, `make eco2-handoff-checks`,
+`make eco2-spread-lane`, `make eco2-spread-top`, `make eco2-leakage`.
 
 ## Tools
 
