@@ -115,9 +115,15 @@ The swap took 28 s in 23 batches. Of the 15,758 candidates (9,507 L and 6,251
 SL cells, beside 190 cells of the clock tree that are kept), every one could
 be swapped alone with the rest as released, and 292 (149 L, 143 SL) could be
 swapped with every other candidate on their worst path swapped too. These two
-counts bound what any order of swaps can reach. The swap moved 8,977 cells,
-and 6,642 swaps were taken back on the way, most of them tried again in a
-smaller batch.
+counts bound what any order of swaps can reach. By the kit's Liberty (each
+cell's leakage without a state condition, where sign-off weights the states by
+the workload), the 292 cells of the lower bound save 2.3 uW, far short of the
+48.7 uW that the goal needs, and the 15,758 of the upper bound save 101 uW in
+one step each. The goal therefore
+lies between the bounds and needs most candidates swapped, as the batches
+found. The swap moved 8,977 cells and saved 59.7 uW by sign-off's figure, and
+6,642 swaps were taken back on the way, most of them tried again in a smaller
+batch.
 
 .. list-table::
    :header-rows: 1
@@ -267,8 +273,11 @@ swapped lane's Liberty at SS and FF, so every path into and out of a lane sees
 the swapped lane. It took 23 s in 22 batches. Of 7,983 candidates (4,251 L and
 3,732 SL cells of the top's own logic, beside 506 cells of the clock tree),
 7,647 could be swapped alone and 2,998 with every other candidate on their
-worst path. The swap moved 5,636 cells (2,631 L to R, 1,168 SL to L, 1,837 SL
-to R) and took 4,445 swaps back on the way. The top's netlist is flat, so most
+worst path. By the kit's Liberty the lower bound saves 25.5 uW and the upper
+59.4 uW in one step each, against the 30.7 uW that halving the top's own
+cells' leakage needs, so the goal again lies between the bounds. The swap moved
+5,636 cells (2,631 L to R, 1,168 SL to L, 1,837 SL to R), which saved 39.9 uW by
+sign-off's figure, and took 4,445 swaps back on the way. The top's netlist is flat, so most
 of its cells carry no unit in their name; the leakage tables below give each
 unit's share with such cells counted with the unit that they drive or that
 drives them.
