@@ -223,6 +223,14 @@ SS), so the arrival moved by 0.02 ps and the skew by 0.14 ps. Both are the
 same to the picosecond. The hold slack at TT fell by 0.06 ps, where the swap
 did not look. It stays far above the worst hold of the level, at FF.
 
+``make eco2-picture`` draws the swapped lane with the swapped cells
+highlighted, green where they end as R and yellow where they end as L
+(``runs/rast_lane_eco2.png``). The swaps spread over every unit. The slice
+columns of the step unit, point evaluation and CORDIC keep more of their cells
+as they were, since their paths hold the lane's worst slack.
+
+.. image:: rast_lane_eco2.png
+
 Worst ten setup paths at SS after the swap, from sign-off's timing table
 (``timing/func/SS/sta.tsv``). Before the swap the ten worst lay between +31.5
 and +43.0 ps, eight of them into ``u_profile.r3_level``.

@@ -212,3 +212,14 @@ eco2-leakage:
 		--before-lane-signoff $(LANE_SIGNOFF) --before-top-signoff $(ECO1_SIGNOFF) --before-lane-ss $(ECO2_LEAKAGE_DIR)/1.1/lane_ss.tsv \
 		--before-top-ss $(ECO2_LEAKAGE_DIR)/1.1/top_ss.tsv --before-label 'release 1.1' --at-most 0.5 \
 		--out $(ECO2_LEAKAGE_DIR)/release12.rst
+
+# the swapped lane with its swapped cells highlighted, green where they end as R and yellow as L
+.PHONY: eco2-picture
+
+eco2-picture: $(ECO2_LANE)/.final.$(ECO2_LANE_FINAL_KEY)
+	@mkdir -p $(ECO2_DIR)/pictures
+	PICTURE_DEF=$(ECO2_LANE)/final.def PICTURE_SWAPS=$(ECO2_LANE)/reports/eco2_swaps.tsv \
+		PICTURE_OUT=$(ECO2_DIR)/pictures/rast_lane_eco2.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -threads $(TOOL_THREADS) -exit flow/eco/picture_swaps.tcl > $(ECO2_DIR)/pictures/lane.log 2>&1 \
+		|| { tail -n 30 $(ECO2_DIR)/pictures/lane.log; exit 1; }
+	@ls $(ECO2_DIR)/pictures/rast_lane_eco2.png

@@ -69,7 +69,8 @@ stage on each released routed database (`make eco2-lane`, `make eco2-top`),
 whose sign-off configurations, `signoff/rast_lane_eco2.toml` and
 `signoff/rast_top_eco2.toml`, include the locked limits and hold the released
 databases with `[frozen]` tables (every layer, the placement, the clock tree
-and the logic) and leakage and power goals.
+and the logic) and leakage and power goals. The picture of the swapped lane
+marks its 8,977 swapped cells: [runs/rast_lane_eco2.png](runs/rast_lane_eco2.png).
 
 | Target | Limit | Lane, releases 1.0 and 1.1 | Top, release 1.0 | Top, release 1.1 | Lane, release 1.2 | Top, release 1.2 |
 |---|---|---|---|---|---|---|
