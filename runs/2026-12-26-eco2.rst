@@ -226,8 +226,8 @@ did not look. It stays far above the worst hold of the level, at FF.
 ``make eco2-picture`` draws the swapped lane with the swapped cells
 highlighted, green where they end as R and yellow where they end as L
 (``runs/rast_lane_eco2.png``). The swaps spread over every unit. The slice
-columns of the step unit, point evaluation and CORDIC keep more of their cells
-as they were, since their paths hold the lane's worst slack.
+columns show fewer, and the CORDIC's fewest (515 of its 5,059 cells), because
+most of its cells were RVT already (3.2 of the lane's 97.3 uW at TT).
 
 .. image:: rast_lane_eco2.png
 
