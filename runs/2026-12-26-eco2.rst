@@ -101,7 +101,7 @@ its floor, which sign-off reads 6.4 ps higher.
 A first swap of the top used a margin of 15 ps, taken from the endpoints under
 100 ps and from a comparison that read sign-off's parasitics into the flow's
 timer, which left a part of the top's nets without parasitics. Sign-off of that
-top (inside the first release 1.2 run) failed setup at SS by 27.4 ps on 50
+top (inside the first one-piece run, below) failed setup at SS by 27.4 ps on 50
 endpoints, the color buffer's write data from ``u_back.u_control.clear_word``.
 The flow had read the same path at +15.7 ps. Sign-off's clock arrivals were
 62.3 ps later at the launch register (west band, column 1) and 46.0 ps later at
@@ -111,7 +111,7 @@ replaced that one, and the swap was run again with 50 ps.
 The lane
 --------
 
-The swap took 28 s in 23 batches. Of the 15,758 candidates (9,507 L and 6,251
+The swap took 26 s in 23 batches. Of the 15,758 candidates (9,507 L and 6,251
 SL cells, beside 190 cells of the clock tree that are kept), every one could
 be swapped alone with the rest as released, and 292 (149 L, 143 SL) could be
 swapped with every other candidate on their worst path swapped too. These two
@@ -170,7 +170,7 @@ batch.
      - 8,977
 
 Sign-off of ``rast_lane_eco2`` passed (SIGNOFF PASS, 28 checks), first on its
-own and then inside the release 1.2 run. The frozen check found no change in
+own and then inside the first one-piece run (below). The frozen check found no change in
 ports, pins, pin order, outline, placement, clock tree, logic or any layer
 from M1 to M9, Pad and V0 to V9, and counted 8,977 resized cells. The goals
 are cells moved, added and removed and nets rerouted 0, leakage at most half
