@@ -193,7 +193,6 @@ marks its 8,977 swapped cells: [runs/rast_lane_eco2.png](runs/rast_lane_eco2.png
 - The swap leaves the top's worst hold path (+9.7 ps at FF, pixel output to the
   color buffer's address) as it was; the swap took its one LVT cell back, and
   which floor did so was not traced.
-
 - Mutant survivor, a listed miss: the `!test_mode` term of the lane ring node's
   crossed reset has no effect at any port under the specified reset lengths
   (lane +test=test_mode and top +test=reset_min were tried).
@@ -207,7 +206,8 @@ marks its 8,977 swapped cells: [runs/rast_lane_eco2.png](runs/rast_lane_eco2.png
   ends a tile is streamed "right after" its composite and a
   refill starts "as soon as" the back end is idle, with no cycle counts, so the
   bench takes a stream's beats to cover the composite ahead of it and counts a
-  refill's 256 cycles from the stream's last beat.
+  refill's 256 cycles from the stream's last beat. The bench and workload are
+  locked for release 1.2, so these gaps stay open through it.
 - The benches were tightened after the sign-off runs (run
   [bench-checks](runs/2026-12-26-bench-checks.rst)). On the final benches, the
   bench and netlist simulation pass at both levels and on the ECO, and the
@@ -238,8 +238,10 @@ marks its 8,977 swapped cells: [runs/rast_lane_eco2.png](runs/rast_lane_eco2.png
   to 19 ps after the latest register, because each hangs on a buffer of its
   own with its 25 to 50 fF pin load after the tree was balanced (run
   margins).
-- Estimates: power, IR drop and every memory path rest on the memories'
-  typical-only views and the stated macro power. No crosstalk analysis was run.
+- Estimates: power, IR drop, the leakage at SS and every memory path rest on
+  the memories' typical-only views and the stated macro power (the memories'
+  leakage at SS is their typical figure, 1.03 mW of the block's 5.89 mW). No
+  crosstalk analysis was run.
 - Sign-off's DRC draws a fifth of the top's windows. The four draws on the
   release layout cover 1,135 of its 2,415 windows (counted from their cuts, run
   lane-drc-draws), so 1,280 were never checked. The ECO'd top's sign-off draw
