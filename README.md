@@ -95,7 +95,7 @@ marks its 8,977 swapped cells: [runs/rast_lane_eco2.png](runs/rast_lane_eco2.png
 | Scan shift through every chain | exact | 2,695, 2,694, 115 | 23,045 (three chains), 23,046, 1,025, 1,024 | the same; the 3 new registers are outside the chains | exact on the swapped netlist: 2,695, 2,694, 115 | exact on the swapped netlists: 23,045 (three chains), 23,046, 1,025, 1,024 |
 | Four-state reset | no control output unknown | none, RTL and netlist | none, RTL and netlist | none, patched RTL and netlist | none, RTL and netlist (the swap changes no function) | none, patched RTL and netlist |
 | Hand-off views | checked against the layout | Liberty within 2.0 ps (1,248 arcs a corner), LEF, netlist proved | Liberty within 8.75 ps (1,380 arcs a corner), LEF, netlist proved in two steps | LEF byte for byte release 1.0's; Liberty within 8.75 ps (1,380 arcs a corner), netlist proved equal to the patched RTL in two steps | LEF byte for byte release 1.1's; Liberty within 2.11 ps (1,248 arcs a corner), netlist proved | LEF byte for byte release 1.1's; Liberty within 6.29 ps (1,380 arcs a corner), netlist proved equal to the patched RTL in two steps |
-| Landing check | passes | | | `make ci` on a fresh clone of 1c1c765: 9 passed, 0 failed, in 17.7 minutes | | `make ci` on a fresh clone of 5435f68: 11 passed, 0 failed, in 21.4 minutes (beside the top's DRC draws) |
+| Landing check | passes | | | `make ci` on a fresh clone of 1c1c765: 9 passed, 0 failed, in 17.7 minutes | | `make ci` on a fresh clone of 1a66e6f: 11 passed, 0 failed, in 18.0 minutes (later commits change the README and records only) |
 
 
 ### Closed
