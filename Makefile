@@ -191,8 +191,12 @@ OWN_CHECKS := slvt-share utilization slice-check-instances insertion-skew flat-t
 
 # the first layout that exists, else the placed one, which the check then reports as missing
 own_layout = $(or $(firstword $(wildcard $(1))),$(lastword $(1)))
+
+# flat timer sessions side by side, two threads each; up to 10 GB a session
+OWN_FLAT_JOBS := 2
 own_flat = $(PYTHON) scripts/flat_run.py --out $(OWN_DIR)/flat --lane-layouts $(LANE_LAYOUTS) --top-layouts $(TOP_LAYOUTS) \
-	--lane-signoff $(LANE_SIGNOFF) --top-signoff $(TOP_SIGNOFF) --lane-lef $(LANE_LEF) --threads $(TOOL_THREADS)
+	--lane-signoff $(LANE_SIGNOFF) --top-signoff $(TOP_SIGNOFF) --lane-lef $(LANE_LEF) \
+	--jobs $(OWN_FLAT_JOBS) --threads $$(( 2 * $(OWN_FLAT_JOBS) ))
 
 .PHONY: signoff-own own-checks-bad $(OWN_CHECKS)
 

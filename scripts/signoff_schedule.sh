@@ -74,7 +74,8 @@ build_stream() {
     step eco1_own_checks $SCHEDULE_MAKE eco1-own-checks
     step eco2_leakage $SCHEDULE_MAKE eco2-leakage
     wait_for lane_signoff top_signoff
-    step own_checks $SCHEDULE_MAKE signoff-own
+    # the last step, with the machine to itself: three flat timer sessions at once (30 GB)
+    step own_checks $SCHEDULE_MAKE signoff-own OWN_FLAT_JOBS=3
 }
 
 step lane_layout $SCHEDULE_MAKE gds-lane views-lane
