@@ -1204,4 +1204,7 @@ Not run or not checked
 - The swap times func at SS and FF only. TT and shift mode rest on sign-off
   and on the shift check, and the hold slack at TT fell by up to 0.06 ps at the
   lane, where it stays well above the level's worst.
-- Which floor took back the OAI21 on the top's worst hold path was not traced.
+- The OAI21 on the top's worst hold path was taken back by the setup floor, as
+  a load of a net of a setup path into the same macro, and alone at RVT adds
+  3.46 ps of hold in the flow's timer (run swap-trace, in the margins record).
+  The swap was not changed.

@@ -37,6 +37,14 @@ every instance) and its import of the lane's final DEF.
    python3 scripts/trace_lane_ir.py --signoff /var/cache/namaka/release11_build/signoff/rast_lane \
        --net VDD --power > build/trace/lane_ir_vdd.txt
 
+The swap trace (run swap-trace) reads the flow's own database and extraction of
+release 1.1's top and the ECO 2 lane's views, as ECO 2's top swap does, and
+writes ``build/trace/eco2_top/trace.log`` in about 25 s:
+
+.. code-block:: sh
+
+   make eco2-trace-swap
+
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
@@ -309,10 +317,37 @@ libraries and were not tried.
 
 After ECO 2 (run eco2) the same path is the top's worst hold path at FF, at
 +9.7 ps (+9.726 against +9.649). The swap tried the OAI21, whose setup slack at
-SS (148.9 ps in the flow) covers the top's 50 ps margin, but took it back in its
-last batch with the cells of a failing path, and the register and the buffer
-were RVT already. The 0.08 ps comes from swapped neighbours' smaller input
-pins. Which floor took the OAI21 back was not traced.
+SS (148.9 ps in the flow) covers the top's 50 ps margin, and took it back, and
+the register and the buffer were RVT already. The 0.08 ps comes from swapped
+neighbours' smaller input pins.
+
+``make eco2-trace-swap`` (run swap-trace) runs the top's swap again as the flow
+runs it, printing every swap and take-back of the OAI21 and the path that caused
+it, and then tries the OAI21 alone at RVT on the swapped top. The swap's rounds
+and final slacks equal those of the flow's run. The setup floor at SS took the
+OAI21 back three times, each time for the path from
+``u_back.u_pixel_out.arriving`` to ``addr_in[5]`` of the same color buffer
+macro, which had fallen below the 50 ps margin with other cells of the batch
+swapped. The OAI21 is not on that path. Its input A2 loads the net
+``_10039_`` of the path's OR2 (``_25364_``), and the swap takes back every
+cell of the round that loads a net of a failing path:
+
+.. code-block:: text
+
+   trace: round 2, _25398_ taken back to OAI21x1_ASAP7_75t_L, as a cell of or beside the path to u_back.u_color_buffer.g_macro[1].u_sram.u_macro/addr_in[5] (max, slack 33.66 ps)
+   trace: round 8, _25398_ taken back to OAI21x1_ASAP7_75t_L, as a cell of or beside the path to u_back.u_color_buffer.g_macro[1].u_sram.u_macro/addr_in[5] (max, slack 14.94 ps)
+   trace: round 18, _25398_ taken back to OAI21x1_ASAP7_75t_L, as a cell of or beside the path to u_back.u_color_buffer.g_macro[1].u_sram.u_macro/addr_in[5] (max, slack 32.40 ps)
+   trace: _25398_ alone at OAI21x1_ASAP7_75t_R: worst setup ss 45.15 to 45.15 ps, worst hold ff 14.72 to 14.72 ps
+   trace:   u_back.u_color_buffer.g_macro[1].u_sram.u_macro/addr_in[7] min slack 16.21 to 19.67 ps
+   trace:   u_back.u_color_buffer.g_macro[1].u_sram.u_macro/addr_in[5] max slack 67.92 to 68.10 ps
+
+Alone, the OAI21 at RVT raises the hold slack of ``addr_in[7]`` at FF by
+3.46 ps in the flow's timer (3.4 ps in the trace of sign-off's parasitics
+above), leaves the flow's worst setup and hold unchanged, and raises the setup
+slack of ``addr_in[5]`` by 0.18 ps. The take-back rule for loads of a failing
+path's nets, which guards against a swapped load's smaller pin speeding a
+hold path, was wider than this cell needed. The swap was not changed, since
+ECO 2 is signed off as it stands.
 
 What a later implementation would change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -328,6 +363,9 @@ What a later implementation would change
   BUFx12f LVT, in the timer only, the color buffer's clock moves 2.0 ps earlier at FF
   and the register files' 20 ps earlier at SS, while setup into the memories
   falls by up to 18.5 ps (table below).
+- In the swap, take back the cells on a failing path first, and the loads of
+  its nets only if the path still fails, so that a cell beside the path, such
+  as the OAI21 above, keeps its swap when it does not cause the failure.
 - Place the pixel output's read-address registers on the color buffers'
   column, so that launch and capture share the tree down to column 7 and most
   of the 29.4 ps of derate between the columns is credited. Their wire to the

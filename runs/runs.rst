@@ -235,3 +235,12 @@ clocks until a tree is built. Area is the placed standard-cell area.
      - 0
      - 0
      - 5,636 of 32,699 cells resized, block leakage at SS 49.5% of release 1.1's
+   * - `swap-trace <2026-12-26-margins.rst>`_
+     - top
+     - ECO 2's top swap run again with its take-backs of the worst hold path's OAI21 printed; nothing kept
+     - +45.2 (flow)
+     - 0
+     - +14.7 (FF, flow)
+     - n/a
+     - n/a
+     - OAI21 taken back three times beside a setup path into the color buffer; alone it adds 3.46 ps of hold

@@ -223,3 +223,17 @@ eco2-picture: $(ECO2_LANE)/.final.$(ECO2_LANE_FINAL_KEY)
 		openroad -no_init -threads $(TOOL_THREADS) -exit flow/eco/picture_swaps.tcl > $(ECO2_DIR)/pictures/lane.log 2>&1 \
 		|| { tail -n 30 $(ECO2_DIR)/pictures/lane.log; exit 1; }
 	@ls $(ECO2_DIR)/pictures/rast_lane_eco2.png
+
+# the top's swap run again, printing each swap and take-back of TRACE_CELLS and the path that took
+# it back, then each such cell alone at its next threshold (TRACE_ENDS adds endpoints to report)
+ECO2_TRACE_DIR := build/trace/eco2_top
+TRACE_CELLS := _25398_
+TRACE_ENDS := u_back.u_color_buffer.g_macro[1].u_sram.u_macro/addr_in[7] min
+
+.PHONY: eco2-trace-swap
+eco2-trace-swap: $(ECO2_TOP)/.swap.$(ECO2_TOP_SWAP_KEY)
+	@mkdir -p $(ECO2_TRACE_DIR)/reports
+	$(ECO2_TOP_ENV) $(call eco2_swap_env,top,$(ECO2_TRACE_DIR),$(ECO1_DIR)/11_final.odb,$(ECO1_DIR)/final.spef,traced.odb,$(ECO2_TOP_MARGIN)) \
+		TRACE_CELLS='$(TRACE_CELLS)' TRACE_ENDS='$(TRACE_ENDS)' $(call eco2_top_stage,eco2_check,flow/checks/trace_swap.tcl) \
+		> $(ECO2_TRACE_DIR)/trace.log 2>&1 || { tail -n 20 $(ECO2_TRACE_DIR)/trace.log; exit 1; }
+	@grep "^trace: [^ ]* \(ends\|alone\)\|^trace: round\|^trace:   [^ ]* \(min\|max\) slack" $(ECO2_TRACE_DIR)/trace.log

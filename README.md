@@ -191,8 +191,10 @@ marks its 8,977 swapped cells: [runs/rast_lane_eco2.png](runs/rast_lane_eco2.png
 - The swapped top's DRC: sign-off's draw and two `--seed` draws passed and
   checked 957 of its 2,415 windows, so 1,458 were never drawn (run eco2).
 - The swap leaves the top's worst hold path (+9.7 ps at FF, pixel output to the
-  color buffer's address) as it was; the swap took its one LVT cell back, and
-  which floor did so was not traced.
+  color buffer's address) as it was. Its one LVT cell was taken back three
+  times because it loads a net of a setup path into the same macro that fell
+  below the 50 ps margin with other cells swapped; alone at RVT it adds
+  3.46 ps of hold (run swap-trace). The swap was left as signed off.
 - Mutant survivor, a listed miss: the `!test_mode` term of the lane ring node's
   crossed reset has no effect at any port under the specified reset lengths
   (lane +test=test_mode and top +test=reset_min were tried).
