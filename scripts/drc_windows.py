@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""usage: drc_windows.py LAYOUT.gds RUN_FOLDER... (sign-off output folders of drc runs on that layout, in draw order)
-[--added BEFORE.def AFTER.def] (also count the windows that hold cells placed in AFTER and absent from BEFORE)"""
+"""usage: drc_windows.py LAYOUT.gds [RUN_FOLDER...] (sign-off output folders of drc runs on that layout, in draw order)
+[--added BEFORE.def AFTER.def] (also count the windows that hold cells placed in AFTER and absent from BEFORE)
+[--earlier LIST]... (windows of earlier runs, as written by --save) [--save LIST] (write every run's windows)"""
 import argparse
 import glob
 import hashlib
@@ -143,13 +144,53 @@ def read_run(folder, top, xs, ys, layout_hash):
     return set(windows), drc.get("status", "none"), report.get("verdict", "none"), drc.get("seconds")
 
 
+def read_list(path, layout_hash, columns, rows):
+    """Each run's windows from a file written by --save for the same layout."""
+    runs = []
+    seen_layout = seen_grid = False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if fields[0] == "layout" and len(fields) == 2:
+                if fields[1] != layout_hash:
+                    raise CountError(f"{path} lists the windows of another layout")
+                seen_layout = True
+            elif fields[0] == "grid" and len(fields) == 3:
+                if (int(fields[1]), int(fields[2])) != (columns, rows):
+                    raise CountError(f"{path} gives a {fields[1]} x {fields[2]} grid, the layout {columns} x {rows}")
+                seen_grid = True
+            elif fields[0] == "run" and len(fields) >= 3 and seen_layout and seen_grid:
+                windows = set()
+                for square in fields[3:]:
+                    if not (match := re.fullmatch(r"(\d+),(\d+)", square)):
+                        raise CountError(f"{path}:{number}: {square} is no window")
+                    column, row = int(match.group(1)), int(match.group(2))
+                    if column >= columns or row >= rows:
+                        raise CountError(f"{path}:{number}: window {square} lies outside the grid")
+                    windows.add((column, row))
+                if len(windows) != int(fields[2]) or len(windows) != len(fields) - 3:
+                    raise CountError(f"{path}:{number}: {fields[2]} windows stated, {len(fields) - 3} listed, {len(windows)} distinct")
+                runs.append((fields[1], windows))
+            else:
+                raise CountError(f"{path}:{number}: unparsed line")
+    if not runs:
+        raise CountError(f"{path} lists no run")
+    return runs
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("layout")
-    parser.add_argument("runs", nargs="+")
+    parser.add_argument("runs", nargs="*")
     parser.add_argument("--list", action="store_true", help="print each run's windows")
     parser.add_argument("--added", nargs=2, metavar=("BEFORE", "AFTER"), help="DEFs before and after a change")
-    args = parser.parse_args()
+    parser.add_argument("--earlier", action="append", default=[], metavar="LIST", help="windows of earlier runs (repeat for each file)")
+    parser.add_argument("--save", metavar="LIST", help="write every run's windows")
+    args = parser.parse_intermixed_args()
+    if not args.runs and not args.earlier:
+        parser.error("give a run folder or an earlier list")
 
     try:
         with open(args.layout, "rb") as handle:
@@ -157,11 +198,21 @@ def main():
         top, xs, ys = grid(args.layout)
         squares = {(column, row) for column in range(len(xs) - 1) for row in range(len(ys) - 1)}
         union = set()
+        saved = []
         print(f"{'run':40} {'checked':>7} {'new':>4} {'union':>5} drc    verdict  seconds")
+        for path in args.earlier:
+            for label, windows in read_list(path, layout_hash, len(xs) - 1, len(ys) - 1):
+                new = windows - union
+                union |= windows
+                saved.append((label, windows))
+                print(f"{label:40} {len(windows):7} {len(new):4} {len(union):5} listed in {path}")
         for folder in args.runs:
             windows, status, verdict, seconds = read_run(folder, top, xs, ys, layout_hash)
+            if status != "pass":
+                raise CountError(f"{folder}: drc {status}")
             new = windows - union
             union |= windows
+            saved.append((folder, windows))
             print(f"{folder:40} {len(windows):7} {len(new):4} {len(union):5} {status:6} {verdict:8} {seconds}")
             if args.list:
                 print("  " + " ".join(f"{column},{row}" for column, row in sorted(windows)))
@@ -177,6 +228,13 @@ def main():
             print(f"added cells {len(added)} in {len(holding)} windows; checked {len(holding & union)}, unchecked {len(holding - union)}")
             if holding - union:
                 print("unchecked with added cells: " + " ".join(f"{column},{row}" for column, row in sorted(holding - union)))
+        if args.save:
+            with open(args.save, "w") as handle:
+                handle.write("# windows checked by sign-off's drc draws, written by scripts/drc_windows.py --save\n")
+                handle.write(f"layout {layout_hash}\ngrid {len(xs) - 1} {len(ys) - 1}\n")
+                for label, windows in saved:
+                    squares_text = " ".join(f"{column},{row}" for column, row in sorted(windows))
+                    handle.write(f"run {label} {len(windows)} {squares_text}\n")
     except (CountError, OSError, ValueError) as error:
         sys.exit(f"drc_windows: {error}")
 
