@@ -179,8 +179,10 @@ buffers-top: $(TOP_DIR)/.final.$(TOP_FINAL_KEY)
 # what chip integration takes, for both levels: layout, abstract, netlist, parasitics, a timing
 # view a corner and the constraints of both modes
 HANDOFF_DIR := build/handoff
+# the later releases' views lie in folders below this one and stay
 handoff: gds-lane views-lane gds-top views-top
-	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/rast_lane $(HANDOFF_DIR)/rast_top
+	@rm -rf $(HANDOFF_DIR)/rast_lane $(HANDOFF_DIR)/rast_top $(HANDOFF_DIR)/SHA256SUMS
+	@mkdir -p $(HANDOFF_DIR)/rast_lane $(HANDOFF_DIR)/rast_top
 	cp $(LANE_DIR)/final.gds $(HANDOFF_DIR)/rast_lane/rast_lane.gds
 	cp $(LANE_DIR)/rast_lane.lef $(LANE_DIR)/rast_lane.v $(LANE_DIR)/rast_lane.spef $(HANDOFF_DIR)/rast_lane
 	cp $(foreach corner,ss tt ff,$(LANE_DIR)/rast_lane_$(corner).lib) $(HANDOFF_DIR)/rast_lane
@@ -190,5 +192,5 @@ handoff: gds-lane views-lane gds-top views-top
 	cp $(TOP_DIR)/final.spef $(HANDOFF_DIR)/rast_top/rast_top.spef
 	cp $(TOP_DIR)/rast_top.lef $(foreach corner,ss tt ff,$(TOP_DIR)/rast_top_$(corner).lib) $(HANDOFF_DIR)/rast_top
 	cp $(TOP_DIR)/views/rast_top.func.sdc $(TOP_DIR)/views/rast_top.shift.sdc $(HANDOFF_DIR)/rast_top
-	cd $(HANDOFF_DIR) && sha256sum */* > SHA256SUMS
-	@ls -l $(HANDOFF_DIR)/*
+	cd $(HANDOFF_DIR) && sha256sum rast_lane/* rast_top/* > SHA256SUMS
+	@ls -l $(HANDOFF_DIR)/rast_lane $(HANDOFF_DIR)/rast_top
