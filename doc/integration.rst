@@ -435,8 +435,8 @@ Every cell keeps its place, pins and wires, and the register map, the
 programming sequence, the ports and pins, the outline, the power grid, the
 clock tree's cells and the scan chains are those of release 1.1. The figures
 of this section come from the ECO's sign-off runs and checks (run eco2 in the
-run records). Release 1.2 is declared once one ``make signoff`` of its commit
-passes from a clean checkout, which has not yet run.
+run records), and the release 1.2 run (``make signoff`` on a clean checkout,
+run release12) gave every one of them again.
 
 .. list-table::
    :header-rows: 1
@@ -477,7 +477,9 @@ passes from a clean checkout, which has not yet run.
      - release 1.2's own lane views, which the top of release 1.2 is timed
        and signed off with
 
-``make eco2-handoff`` writes release 1.2's views to ``build/handoff/1.2``.
+``make eco2-handoff`` writes release 1.2's views to ``build/handoff/1.2``,
+with a ``SHA256SUMS`` file, and ``make signoff`` writes them too. The files
+of the release 1.2 run are listed with their SHA-256 in its record.
 
 
 Hand-off views
@@ -525,9 +527,10 @@ Hand-off views
      - the Python package ``rast_model``, which defines the arithmetic and the
        tile output
 
-``make handoff`` builds every level from a clean checkout to GDS and writes the
-views to ``build/handoff/rast_lane`` and ``build/handoff/rast_top``, with a
-``SHA256SUMS`` file. The Liberty models give the latest and earliest clock
+``make handoff`` builds every level from a clean checkout to GDS and writes
+release 1.0's views to ``build/handoff/rast_lane`` and
+``build/handoff/rast_top``, with a ``SHA256SUMS`` file, and leaves the later
+releases' folders below ``build/handoff`` as they are. The Liberty models give the latest and earliest clock
 arrival over all the block's register clock pins, so the SoC clock tree can be
 balanced to them.
 

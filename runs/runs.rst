@@ -244,3 +244,12 @@ clocks until a tree is built. Area is the placed standard-cell area.
      - n/a
      - n/a
      - OAI21 taken back three times beside a setup path into the color buffer; alone it adds 3.46 ps of hold
+   * - `release12 <2026-12-26-release12.rst>`_
+     - both
+     - make signoff on 18f83fa, releases 1.0, 1.1 and 1.2, five sign-offs, every step passed in 208 minutes
+     - +31.5 lane, +50.9 top and ECO 1, +10.2 and +9.7 ECO 2
+     - 0
+     - +9.6 (FF), +9.8 and +9.7 (FF, ECO 2)
+     - 0
+     - 0
+     - block leakage at SS 49.50% of release 1.1's; release 1.2 views removed by release 1.0's view step (fixed in ec95ff6)

@@ -22,19 +22,20 @@ manual is [doc/integration.rst](doc/integration.rst). Runs are recorded in
 
 ## Releases
 
-Release 1.2 is built and signed off at both levels but not yet declared. It is
-release 1.1 with ECO 2, which recovers leakage by moving cells of the lane and
-of the top's own logic to a higher threshold where their paths keep their
-slack, with every cell's place, pins and wires held (run
-[eco2](runs/2026-12-26-eco2.rst)). Its sign-off runs, `rast_lane_eco2` and
-`rast_top_eco2`, both give SIGNOFF PASS, and its own checks and hand-off
-checks pass. The block's leakage at the slow corner fell from 11.90 mW to
-5.89 mW (49.5%). `make signoff` now signs off all five configurations and
-writes and checks three releases' views in two streams. Its first one-piece run
-was stopped after the top's first swap failed sign-off, and no one-piece run
-of the final commit has been made, so release 1.2 waits for one. The figures
-of release 1.2 below come from the ECO's own sign-off runs, own checks and
-hand-off checks, on layouts that commit 5435f68 builds byte for byte.
+Release 1.2 is commit 18f83fa. It is release 1.1 with ECO 2, which recovers
+leakage by moving cells of the lane and of the top's own logic to a higher
+threshold where their paths keep their slack, with every cell's place, pins
+and wires held (run [eco2](runs/2026-12-26-eco2.rst)). One uninterrupted
+`make signoff` on a clean clone of 18f83fa, with an empty build folder and the
+locked limits and RTL beside it, built releases 1.0, 1.1 and 1.2 from the RTL,
+signed off all five configurations (SIGNOFF PASS each), wrote and checked the
+three releases' views, ran the own checks on each release's layouts with
+sign-off's parasitics, and found the block's leakage at the slow corner at
+49.50% of release 1.1's. Every step passed, in 208 minutes (run
+[release12](runs/2026-12-26-release12.rst)), and every sign-off figure equals
+the one recorded. In that run release 1.0's view step removed release 1.2's
+view folder, written earlier in the run. Commit ec95ff6 fixes the step, which
+no stage key reads; on the run's build it leaves all three releases' views.
 
 Release 1.1 is commit c74fcab. It is release 1.0 with ECO 1, which adds STATUS
 bit 3 (drained) as a change on the released routed top. One uninterrupted
@@ -44,9 +45,9 @@ both off, ran the own checks and wrote and checked release 1.0's views, then
 built ECO 1 on the rebuilt top, signed it off, ran the own checks on its layout
 with sign-off's parasitics, and wrote and checked release 1.1's views. Every
 step passed, in 316 minutes (run [release11](runs/2026-12-26-release11.rst)).
-The figures of releases 1.0 and 1.1 below are from that run. Later commits
-change no stage key of either release's layouts: ECO 2's stages and scripts
-are new files.
+The figures of releases 1.0 and 1.1 below are from that run, and the release
+1.2 run gave every one of them again. Later commits change no stage key of
+either release's layouts: ECO 2's stages and scripts are new files.
 
 Release 1.0 is commit e7244de, signed off by its own one-piece run (run
 [release](runs/2026-12-25-release.rst), 172 minutes). The release 1.1 run
@@ -175,19 +176,15 @@ marks its 8,977 swapped cells: [runs/rast_lane_eco2.png](runs/rast_lane_eco2.png
   [margins](runs/2026-12-26-margins.rst)): the memories' clock pins hang on
   buffers of their own after the tree is balanced on the registers alone, and
   the lane's worst VSS node lies under two adjacent clock buffers.
-- `make signoff` runs in two streams, one sign-off at a time beside the
-  layouts, views and own checks (`scripts/signoff_schedule.sh`).
+- Release 1.2 declared at 18f83fa: its one-piece `make signoff` from a clean
+  checkout passed every step in 208 minutes, within five hours, with the same
+  figures as the step-by-step runs (run
+  [release12](runs/2026-12-26-release12.rst)). It runs in two streams, one
+  sign-off at a time beside the layouts, views and own checks
+  (`scripts/signoff_schedule.sh`).
 
 ### Open
 
-- Release 1.2 is not declared: no one-piece `make signoff` of the final commit
-  has run. The first one-piece run stopped when the top's first swap (15 ps
-  margin) failed setup at sign-off by 27.4 ps; the top was swapped again with a
-  50 ps margin and passed on its own. The five-hour bound of the whole run is
-  an estimate (about 4.9 hours from the step times on record), not shown.
-- ECO 2's top was signed off with `-j 10` on its own, and its lane's sign-off
-  ran on its own and inside the stopped one-piece run. The own checks and
-  hand-off checks of release 1.2 ran on their own, beside other work.
 - The swapped top's DRC: sign-off's draw and two `--seed` draws passed and
   checked 957 of its 2,415 windows, so 1,458 were never drawn (run eco2).
 - The swap leaves the top's worst hold path (+9.7 ps at FF, pixel output to the
@@ -272,16 +269,16 @@ writes and checks the hand-off views of releases 1.2, 1.0 and 1.1
 (`build/handoff/1.2`, `build/handoff`, `build/handoff/1.1`), runs the own checks
 on each release's final layouts with sign-off's parasitics, and compares the
 leakage of releases 1.1 and 1.2 (`make eco2-leakage`). Each step's log and
-times are in `build/signoff_schedule`. Release 1.1's sequential run took 316
-minutes on 15 cores; the two-stream run is estimated at about 4.9 hours and
-has not yet run to the end. Other targets: `make check-lane`, `make views-lane`,
+times are in `build/signoff_schedule`. On 15 cores the two-stream run took 208
+minutes for release 1.2 (release 1.1's sequential run took 316). Other targets: `make check-lane`, `make views-lane`,
 `make gds-lane`, `make place-top check-top`, `make gds-top views-top`,
 `make buffers-top`, `make own-checks-bad`, `make handoff-checks`,
 `make handoff-checks-bad`, `make picture-final-lane`, `make picture-final-top`,
 `make equiv-lane`, `make eco1-sources`, `make eco1-cones`, `make eco1-layout`,
 `make eco1-final`, `make eco1-picture`, `make eco2-lane`, `make eco2-top`,
 `make eco2-own-checks`, `make eco2-handoff`, `make eco2-handoff-checks`,
-`make eco2-spread-lane`, `make eco2-spread-top`, `make eco2-leakage`.
+`make eco2-spread-lane`, `make eco2-spread-top`, `make eco2-leakage`,
+`make eco2-trace-swap`.
 
 ## Tools
 
