@@ -1138,9 +1138,9 @@ release 1.1 run (top sign-off 5,395 s, ECO 1 sign-off 4,215 s, own checks
 2,064 s and 1,653 s, views of 1.0 and 1.1 2,365 s and 2,172 s) and the
 standalone ECO 2 top sign-off (4,414 s at 10 threads), the sign-off stream
 needs about 15,400 s and ends with release 1.0's top; the own checks of
-release 1.0 (2,064 s) follow it, for about 17,500 s (4.9 hours) in all. That is
-an estimate with little to spare: a one-piece run of the final commit was not
-made, so the five-hour bound is not shown. The first run used the order lane,
+release 1.0 (2,064 s) follow it, for about 17,500 s (4.9 hours) in all. The
+one-piece run of release 1.2 (record release12) took 12,461 s (208 minutes),
+since every sign-off ran faster on that machine. The first run used the order lane,
 ECO 2 lane, ECO 2 top, top, ECO 1 top, whose tail after the last sign-off
 (release 1.1's own checks and the leakage comparison) is longer.
 
@@ -1198,8 +1198,8 @@ What failed on the way
 Not run or not checked
 ----------------------
 
-- No one-piece ``make signoff`` of the final commit was run, so release 1.2 is
-  not declared and the five-hour bound is an estimate.
+- The one-piece ``make signoff`` of release 1.2 ran later, on 18f83fa, in
+  208 minutes (record release12).
 - 1,458 of the swapped top's 2,415 DRC windows were not drawn.
 - The swap times func at SS and FF only. TT and shift mode rest on sign-off
   and on the shift check, and the hold slack at TT fell by up to 0.06 ps at the
