@@ -478,19 +478,32 @@ the 91 windows (``scripts/drc_windows.py``):
    build/drc_eco2_lane/seed_12/                  36    1    91 pass   PARTIAL  716.0
    grid 13 columns x 7 rows, 91 windows; checked 91, unchecked 0
 
-On the swapped top, sign-off's draw and two ``--seed`` draws (1 and 2, under
-``build/drc_eco2_top``, 4,604 s and 4,732 s at four threads beside the own
-checks) all passed and together checked 957 of the top's 2,415 windows. The
-other 1,458 were not drawn. The lane's GDS inside the top is the swapped
-lane's, whose every window passed above.
+On the swapped top, sign-off's draw in the release 1.2 run and six ``--seed``
+draws (1 to 6, each in its own folder under ``build/drc_eco2_top`` of that
+run's build, at three to eight threads beside it and after it) all passed, and
+together checked 1,527 of the top's 2,415 windows. The other 888 were not
+drawn. The lane's GDS inside the top is the swapped lane's, whose every window
+passed above. Seeds 1 and 2 added as many new windows (266 and 208) as the
+first draws with those seeds, whose folders were lost with their machine, and
+the union after seeds 3 and 4 (1,108 and 1,271) equals that of ECO 1's draws
+with the same seeds (record eco1), which fits a draw chosen by the seed and the
+die's grid alone. Only the window counts of those earlier draws were kept, so
+they are not counted here. The windows of every draw, with the layout's SHA-256, are kept
+in ``runs/rast_top_eco2_drc_windows.txt``, written by
+``scripts/drc_windows.py --save``, so that later draws can be counted with
+them (``--earlier``).
 
 .. code-block:: text
 
    run                                      checked  new union drc    verdict  seconds
-   build/signoff/rast_top_eco2                  483  483   483 pass   PASS     2517.8
-   build/drc_eco2_top/seed_1                    483  266   749 pass   PARTIAL  4604.2
-   build/drc_eco2_top/seed_2                    483  208   957 pass   PARTIAL  4731.8
-   grid 105 columns x 23 rows, 2415 windows; checked 957, unchecked 1458
+   build/signoff/rast_top_eco2                  483  483   483 pass   PASS     2462.5
+   build/drc_eco2_top/seed_1                    483  266   749 pass   PARTIAL  2632.5
+   build/drc_eco2_top/seed_2                    483  208   957 pass   PARTIAL  3030.5
+   build/drc_eco2_top/seed_3                    483  151  1108 pass   PARTIAL  4597.4
+   build/drc_eco2_top/seed_4                    483  163  1271 pass   PARTIAL  2581.5
+   build/drc_eco2_top/seed_5                    483  133  1404 pass   PARTIAL  2628.7
+   build/drc_eco2_top/seed_6                    483  123  1527 pass   PARTIAL  2070.1
+   grid 105 columns x 23 rows, 2415 windows; checked 1527, unchecked 888
 
 Leakage and power, release 1.1 against 1.2
 ------------------------------------------
@@ -1200,7 +1213,7 @@ Not run or not checked
 
 - The one-piece ``make signoff`` of release 1.2 ran later, on 18f83fa, in
   208 minutes (record release12).
-- 1,458 of the swapped top's 2,415 DRC windows were not drawn.
+- 888 of the swapped top's 2,415 DRC windows were not drawn.
 - The swap times func at SS and FF only. TT and shift mode rest on sign-off
   and on the shift check, and the hold slack at TT fell by up to 0.06 ps at the
   lane, where it stays well above the level's worst.

@@ -185,8 +185,11 @@ marks its 8,977 swapped cells: [runs/rast_lane_eco2.png](runs/rast_lane_eco2.png
 
 ### Open
 
-- The swapped top's DRC: sign-off's draw and two `--seed` draws passed and
-  checked 957 of its 2,415 windows, so 1,458 were never drawn (run eco2).
+- The swapped top's DRC: sign-off's draw in the release 1.2 run and six
+  `--seed` draws passed and checked 1,527 of its 2,415 windows, so 888 were
+  never drawn (run eco2). The windows of each draw are kept in
+  `runs/rast_top_eco2_drc_windows.txt` (`scripts/drc_windows.py --save`), so
+  that later draws add to the count.
 - The swap leaves the top's worst hold path (+9.7 ps at FF, pixel output to the
   color buffer's address) as it was. Its one LVT cell was taken back three
   times because it loads a net of a setup path into the same macro that fell
