@@ -33,7 +33,8 @@ three releases' views, ran the own checks on each release's layouts with
 sign-off's parasitics, and found the block's leakage at the slow corner at
 49.50% of release 1.1's. Every step passed, in 208 minutes (run
 [release12](runs/2026-12-26-release12.rst)), and every sign-off figure equals
-the one recorded. In that run release 1.0's view step removed release 1.2's
+the one recorded. The figures of release 1.2 below are from that run, and
+equal those of the ECO's own runs. In that run release 1.0's view step removed release 1.2's
 view folder, written earlier in the run. Commit ec95ff6 fixes the step, which
 no stage key reads; on the run's build it leaves all three releases' views.
 
@@ -96,7 +97,7 @@ marks its 8,977 swapped cells: [runs/rast_lane_eco2.png](runs/rast_lane_eco2.png
 | Scan shift through every chain | exact | 2,695, 2,694, 115 | 23,045 (three chains), 23,046, 1,025, 1,024 | the same; the 3 new registers are outside the chains | exact on the swapped netlist: 2,695, 2,694, 115 | exact on the swapped netlists: 23,045 (three chains), 23,046, 1,025, 1,024 |
 | Four-state reset | no control output unknown | none, RTL and netlist | none, RTL and netlist | none, patched RTL and netlist | none, RTL and netlist (the swap changes no function) | none, patched RTL and netlist |
 | Hand-off views | checked against the layout | Liberty within 2.0 ps (1,248 arcs a corner), LEF, netlist proved | Liberty within 8.75 ps (1,380 arcs a corner), LEF, netlist proved in two steps | LEF byte for byte release 1.0's; Liberty within 8.75 ps (1,380 arcs a corner), netlist proved equal to the patched RTL in two steps | LEF byte for byte release 1.1's; Liberty within 2.11 ps (1,248 arcs a corner), netlist proved | LEF byte for byte release 1.1's; Liberty within 6.29 ps (1,380 arcs a corner), netlist proved equal to the patched RTL in two steps |
-| Landing check | passes | | | `make ci` on a fresh clone of 1c1c765: 9 passed, 0 failed, in 17.7 minutes | | `make ci` on a fresh clone of 1a66e6f: 11 passed, 0 failed, in 18.0 minutes (later commits change the README and records only) |
+| Landing check | passes | | | `make ci` on a fresh clone of 1c1c765: 9 passed, 0 failed, in 17.7 minutes | | `make ci` on a fresh clone of a92e446: 11 passed, 0 failed, in 13.4 minutes (later commits change the README and records only) |
 
 
 ### Closed
