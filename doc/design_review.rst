@@ -17,7 +17,8 @@ mutants. Rows U1 to U6 are covered by the ECO's sign-off run (run eco1 in
 runs/), whose bench runs the release's 12 top runs on the patched design with
 the drained runs behind six of them. Rows V1 to V5 are covered by the sign-off
 runs of ``rast_lane_eco2`` and ``rast_top_eco2``, the own checks and the
-hand-off checks of release 1.2 (run eco2 in runs/). A row marked open names the
+hand-off checks of release 1.2 (run eco2 in runs/), and again by the release 1.2
+run (run release12). A row marked open names the
 run that is still to be made.
 
 .. list-table::
@@ -396,6 +397,7 @@ run that is still to be made.
        L cells lies inside the cell's outline in the kit's layouts, so
        abutting cells cannot overlap. The deck still runs on every window of
        the lane.
-     - sign-off's DRC of both levels, and ``--seed`` draws of the swapped lane
-       until all 91 of its windows are checked
-     - covered
+     - sign-off's DRC of both levels, ``--seed`` draws of the swapped lane
+       until all 91 of its windows are checked, and six draws of the swapped
+       top, which with sign-off's draw check 1,527 of its 2,415 windows
+     - covered at the lane; at the top, 888 windows never drawn
