@@ -113,8 +113,9 @@ marks its 8,977 swapped cells: [runs/rast_lane_eco2.png](runs/rast_lane_eco2.png
 - The top's inserted buffers fell from 29,463 to 11,698 (run top-buffers).
 - SIGNOFF PASS at both levels, every own check passing, in one `make signoff`,
   for release 1.0 and again, with ECO 1 signed off and its own checks on
-  sign-off's parasitics, for release 1.1. The release 1.1 run rebuilt release
-  1.0's hand-off views byte for byte.
+  sign-off's parasitics, for release 1.1, and for release 1.2, with all five
+  configurations in one run. The release 1.1 run rebuilt release 1.0's
+  hand-off views byte for byte.
 - Hand-off views of both levels (`make handoff`), each checked against its
   layout by the project's own scripts (`make handoff-checks`): the lane's
   Liberty within 2.0 ps and the top's within 8.75 ps of the timing runs, the
