@@ -398,6 +398,6 @@ run that is still to be made.
        abutting cells cannot overlap. The deck still runs on every window of
        the lane.
      - sign-off's DRC of both levels, ``--seed`` draws of the swapped lane
-       until all 91 of its windows are checked, and six draws of the swapped
-       top, which with sign-off's draw check 1,527 of its 2,415 windows
-     - covered at the lane; at the top, 888 windows never drawn
+       until all 91 of its windows are checked, and eight draws of the swapped
+       top, which with sign-off's draw check 1,707 of its 2,415 windows
+     - covered at the lane; at the top, 708 windows never drawn

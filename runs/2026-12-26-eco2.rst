@@ -478,10 +478,10 @@ the 91 windows (``scripts/drc_windows.py``):
    build/drc_eco2_lane/seed_12/                  36    1    91 pass   PARTIAL  716.0
    grid 13 columns x 7 rows, 91 windows; checked 91, unchecked 0
 
-On the swapped top, sign-off's draw in the release 1.2 run and six ``--seed``
-draws (1 to 6, each in its own folder under ``build/drc_eco2_top`` of that
+On the swapped top, sign-off's draw in the release 1.2 run and eight ``--seed``
+draws (1 to 8, each in its own folder under ``build/drc_eco2_top`` of that
 run's build, at three to eight threads beside it and after it) all passed, and
-together checked 1,527 of the top's 2,415 windows. The other 888 were not
+together checked 1,707 of the top's 2,415 windows. The other 708 were not
 drawn. The lane's GDS inside the top is the swapped lane's, whose every window
 passed above. Seeds 1 and 2 added as many new windows (266 and 208) as the
 first draws with those seeds, whose folders were lost with their machine, and
@@ -503,7 +503,9 @@ them (``--earlier``).
    build/drc_eco2_top/seed_4                    483  163  1271 pass   PARTIAL  2581.5
    build/drc_eco2_top/seed_5                    483  133  1404 pass   PARTIAL  2628.7
    build/drc_eco2_top/seed_6                    483  123  1527 pass   PARTIAL  2070.1
-   grid 105 columns x 23 rows, 2415 windows; checked 1527, unchecked 888
+   build/drc_eco2_top/seed_7                    483  102  1629 pass   PARTIAL  2491.3
+   build/drc_eco2_top/seed_8                    483   78  1707 pass   PARTIAL  2505.5
+   grid 105 columns x 23 rows, 2415 windows; checked 1707, unchecked 708
 
 Leakage and power, release 1.1 against 1.2
 ------------------------------------------
@@ -1213,7 +1215,7 @@ Not run or not checked
 
 - The one-piece ``make signoff`` of release 1.2 ran later, on 18f83fa, in
   208 minutes (record release12).
-- 888 of the swapped top's 2,415 DRC windows were not drawn.
+- 708 of the swapped top's 2,415 DRC windows were not drawn.
 - The swap times func at SS and FF only. TT and shift mode rest on sign-off
   and on the shift check, and the hold slack at TT fell by up to 0.06 ps at the
   lane, where it stays well above the level's worst.

@@ -255,10 +255,10 @@ clocks until a tree is built. Area is the placed standard-cell area.
      - block leakage at SS 49.50% of release 1.1's; release 1.2 views removed by release 1.0's view step (fixed in ec95ff6)
    * - `drc-eco2-top <2026-12-26-eco2.rst>`_
      - top
-     - sign-off's drc with --seed 1 to 6 on the swapped top, on the release 1.2 run's build
+     - sign-off's drc with --seed 1 to 8 on the swapped top, on the release 1.2 run's build
      - n/a
      - n/a
      - n/a
      - n/a
      - 0
-     - 1,527 of 2,415 windows checked over seven draws, every draw PASS
+     - 1,707 of 2,415 windows checked over nine draws, every draw PASS

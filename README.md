@@ -187,8 +187,8 @@ marks its 8,977 swapped cells: [runs/rast_lane_eco2.png](runs/rast_lane_eco2.png
 
 ### Open
 
-- The swapped top's DRC: sign-off's draw in the release 1.2 run and six
-  `--seed` draws passed and checked 1,527 of its 2,415 windows, so 888 were
+- The swapped top's DRC: sign-off's draw in the release 1.2 run and eight
+  `--seed` draws passed and checked 1,707 of its 2,415 windows, so 708 were
   never drawn (run eco2). The windows of each draw are kept in
   `runs/rast_top_eco2_drc_windows.txt` (`scripts/drc_windows.py --save`), so
   that later draws add to the count.
