@@ -97,11 +97,13 @@ Clocks and resets
 
 The minimum lengths are derived in the specification's reset section. Both
 clocks must run while either reset is low, because each reset is also carried
-into the other domain. At power-up both resets are held low together, and the
-profile registers are undefined until they are written over the ring. After
-``ring_rst_n`` rises, a word offered at one of the first five rising edges of
-``ring_clk`` at which ``ring_rst_n`` is high is dropped by every node, and the
-first word taken from the sixth edge on is a header.
+into the other domain. In func mode ``clk`` runs continuously, and ``ring_clk``
+may be stopped only while no word is in the ring. At power-up both resets are
+held low together, and the profile registers are undefined until they are
+written over the ring. After ``ring_rst_n`` rises, a word offered at one of the
+first five rising edges of ``ring_clk`` at which ``ring_rst_n`` is high is
+dropped by every node, and the first word taken from the sixth edge on is a
+header.
 
 ``test_mode`` and ``scan_en`` are 0 in func and 1 in shift, and are held static
 within a mode. In shift mode the resets have no effect.
@@ -299,7 +301,7 @@ and blocked clear.
 3. Write the 32 profile registers to node 31 (addresses 0 to 31) and, if
    needed, CLEAR_COLOR (node 16, address 1). Send a write again while its
    answer comes back refused. An answer with blocked set means that the hold
-   was lost, and the sequence starts again at step 1.
+   was lost or the core was reset, and the sequence starts again at step 1.
 4. Write CONTROL with bit 0 clear. Send it again while its answer comes back
    refused.
 
@@ -325,8 +327,8 @@ the link carries at most one record every two cycles.
 For the frame writer, ``pix_ready`` may be raised before or after
 ``pix_valid``, and the first beat of a tile is offered without it. A tile is 512
 beats in raster order with ``pix_last`` on the last one. With ``pix_ready`` held
-high a tile takes 543 cycles, because the stream idles one cycle at each row
-end.
+high a tile takes 543 cycles from its first beat to its last, because the
+stream idles one cycle at each row end.
 
 
 Scan

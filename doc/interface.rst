@@ -148,9 +148,10 @@ A beat is taken at a rising edge of ``clk`` when ``seg_valid`` and
 is offered and withdrawn has no effect. ``seg_ready`` comes straight from a flop
 and does not depend on ``seg_valid`` in the same cycle. It is high while a
 segment-list bank is open for filling, and it may fall between the two beats of
-a record. The first beat taken after a reset is beat 0 of a record (record bits
-127:0), and taken beats then alternate between beat 0 and beat 1. Records are
-processed in the order taken.
+a record. While the dispatcher is stopped, the link takes up to two banks of
+records and two more. The first beat taken after a reset is beat 0 of a record
+(record bits 127:0), and taken beats then alternate between beat 0 and beat 1.
+Records are processed in the order taken.
 
 ``seg_ready`` is low from the edge given in the specification's reset section
 while ``rst_n`` is low, and it stays low until the clear fill that follows the
@@ -175,8 +176,9 @@ A tile is 512 beats. Beat n carries row n / 16 (integer division), word n mod
 low byte. ``pix_last`` is high on beat 511 only. Tiles leave in the order their
 tile_end records were taken.
 
-A core reset clears ``pix_valid`` at a clock edge without a transfer. The tile
-in progress is abandoned, and the next beat offered is beat 0 of a later tile.
+A core reset clears ``pix_valid`` at a clock edge, at which a beat can still be
+taken. The tile in progress is abandoned, and the next beat offered is beat 0 of
+a later tile.
 
 
 Lane ports
@@ -374,7 +376,7 @@ write-only and have no reset.
      - Bits 15:0
    * - 2j (j = 0 to 15)
      - slp[j], signed, coverage 8.8 per distance unit, times 2^6
-     - brk[j], signed, distance unit K/256 px
+     - brk[j], signed, distance unit 1/(256 K) px
    * - 2j + 1
      - zero
      - val[j], unsigned, coverage 8.8
@@ -491,8 +493,8 @@ the drained state together with the hold set, stopped seen, the core out of
 reset, no clear fill and no release in flight.
 
 A STATUS read returns the value at the cycle its data word passes the entry
-node. Bit 3 rises within three ring cycles after the core's condition holds, and
-never earlier than one ring cycle after it.
+node. Bit 3 rises within three ring cycles after the core sets its drained
+state, and never earlier than one ring cycle after it.
 
 .. list-table::
    :header-rows: 1
@@ -526,13 +528,14 @@ never earlier than one ring cycle after it.
 A driver can rely on this rule: a CLEAR_COLOR write whose header enters while
 bit 3 is high is taken, unless the handshake of an earlier CLEAR_COLOR write is
 still open, which it is for five ring cycles after that write's data word (see
-Write handshake). The rule holds if no reset and no release comes between the
-read and the write. Stopped seen, in the condition for bit 3, is STATUS bit 0,
-so a read with bit 3 high also has bits 0 and 2 high and bit 1 low. A release
-that is refused at the entry node, or whose data word enters more than 32 ring
-cycles after its header, leaves bit 3 as it was. A driver that reads bit 3 high and then sends
-CLEAR_COLOR with no release in between therefore never sees it refused for a
-fill, a refill, a stream or a release.
+Write handshake). The rule holds if ``rst_n`` has not fallen within five ``clk``
+cycles and three ring cycles before the read, and no reset and no release comes
+between the read and the write. Stopped seen, in the condition for bit 3, is
+STATUS bit 0, so a read with bit 3 high also has bits 0 and 2 high and bit 1
+low. A release that is refused at the entry node, or whose data word enters more
+than 32 ring cycles after its header, leaves bit 3 as it was. A driver that
+reads bit 3 high and then sends CLEAR_COLOR with no release in between therefore
+never sees it refused for a fill, a refill, a stream or a release.
 
 .. list-table::
    :header-rows: 1
@@ -570,8 +573,8 @@ fill, a refill, a stream or a release.
 
 The entry node sets blocked on a lane write (node 0 to 15 or 31) while the hold
 is clear, while stopped is not seen, or while a release is in flight. A release
-is in flight from the cycle its data word passes the entry node until its
-header passes the exit node.
+is in flight from the cycle in which its data word passes the entry node up to
+and including the cycle in which its header passes the exit node.
 
 Write handshake
 ~~~~~~~~~~~~~~~
@@ -739,14 +742,18 @@ Where requests meet
    * - Lane write under the hold with stopped seen
      - taken, unless refused as below. Every path that starts after the hold is
        released uses the new value, and no path uses a mix
-   * - Write to a node whose core domain is in reset
-     - refused, once the node sees the reset
+   * - Lane or CLEAR_COLOR write to a node whose core domain is in reset
+     - blocked while stopped is not seen, which a core reset clears, and
+       refused by a node that sees its core in reset
    * - Write that reaches a node within the crossing time after ``rst_n``
        falls, before the node sees the reset
      - may be reported taken. The register then holds its old or its new
        value, either is allowed
    * - Write to a node during ``ring_rst_n``
-     - lost with the packet, no effect
+     - a word at one of the first five rising edges of ``ring_clk`` at which
+       ``ring_rst_n`` is low can still be acted on by the entry node and the
+       first lanes, so its write is made or not. A later word is lost with the
+       packet, with no effect
    * - Either reset while a handshake is open
      - the write is made once or not at all. No write is made after a reset
        without a new packet
@@ -803,11 +810,14 @@ First access after each reset
      - no effect, ``pix_valid`` stays low until a tile is streamed
    * - ``rst_n``
      - lane write under the hold
-     - refused while the node still sees the core in reset, taken afterwards,
-       never lost
+     - blocked while stopped is not seen, which a core reset clears, and
+       refused by a node that sees its core in reset. Taken afterwards, never
+       lost
    * - ``rst_n``
      - CLEAR_COLOR write under the hold
-     - refused until the clear fill has ended and the node sees it
+     - blocked while stopped is not seen, which a core reset clears, and
+       refused by a node that sees its core in reset. Also refused until the
+       clear fill has ended and the node sees it
    * - ``rst_n`` (lane)
      - request at the lane's inputs in the first cycle after the registered
        reset ends (the second cycle with the pin high)

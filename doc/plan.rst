@@ -280,7 +280,7 @@ below the magnitude's unit keep the floor of each iteration's shift from biasing
 the result. With the magnitude taken at 1/256 px directly, a small negative y
 floors to -1 in the late iterations and the magnitude reads up to 0.03 px long,
 about eight coverage levels on a 1 px ramp. With the guard bits the error stays
-within one unit. Sixteen iterations stay within the rule that a word of n bits
+below two units. Sixteen iterations stay within the rule that a word of n bits
 gives at most n useful iterations, at about one bit of accuracy each
 ("Descripción en VHDL de arquitecturas para implementar el algoritmo CORDIC",
 chapter 5).
@@ -296,7 +296,7 @@ Coverage
      - Definition
      - Width
    * - distance
-     - wrap\ :sub:`25`\ (magnitude - half_width), unit K/256 px
+     - wrap\ :sub:`25`\ (magnitude - half_width), unit 1/(256 K) px
      - signed 25
    * - j
      - the highest j from 0 to 15 with brk[j] <= distance, or 0 if none
@@ -579,12 +579,12 @@ Compositing a path with N touched blocks takes 4 N + 8 cycles.
 The stream reads the color buffer in raster order and writes the clear color
 into each word exactly one cycle after reading it. Word 15 of a row and word 0
 of the next row lie in the same macro, so the stream leaves one idle cycle at
-each row end, and a tile takes 543 cycles with ``pix_ready`` high. A read is
-issued only while ``pix_valid``, the skid entries in use and the reads in
-flight add up to less than 3, so every read finds room even if ``pix_ready``
-falls. ``pix_ready`` therefore reaches only the output register's load enable
-and the skid pointers, about 133 flops. The clear color is latched when the
-stream starts.
+each row end, and with ``pix_ready`` high a tile takes 543 cycles from its first
+beat to its last. A read is issued only while ``pix_valid``, the skid entries in
+use and the reads in flight add up to less than 3, so every read finds room even
+if ``pix_ready`` falls. ``pix_ready`` therefore reaches only the output
+register's load enable and the skid pointers, about 133 flops. The clear color
+is latched when the stream starts.
 
 After every core reset the top writes the clear color into all 512 words of the
 color buffer (256 cycles, both macros at once) while ``seg_ready`` is low,
@@ -1200,14 +1200,16 @@ the capsule peak needs records that walk at least two blocks on average.
 The testbench's sustained workload measures both rates. With ``seg_valid``
 offered every cycle and ``pix_ready`` high, it sends one long path of records
 that each walk the same number of blocks k (k >= 3) and are all of one kind. It
-counts the records accepted on the link between the acceptance of record 512
-and that of the last record, over the cycles between the two. The rate is
-records x k / cycles for capsules and records x 3 k / cycles for quadratics, as
-a percentage of the peak. In steady state both banks are full, so the link
-accepts records exactly as fast as the dispatcher consumes them. The bench
-prints ``FIGURE capsule_rate_pct`` and ``FIGURE quadratic_rate_pct``, and the
-specification's limit is 95% for each. Because the window starts and ends at a
-record's acceptance, a figure can read slightly over 100%.
+counts the records accepted on the link between the acceptance of record 512,
+counting from 1, and that of the last record, over the cycles between the two.
+The path has a record count that is a multiple of 256, so that the window holds
+whole bank periods. The rate is records x k / cycles for capsules and
+records x 3 k / cycles for quadratics, as a percentage of the peak. In steady
+state both banks are full, so the link accepts records exactly as fast as the
+dispatcher consumes them. The bench prints ``FIGURE capsule_rate_pct`` and
+``FIGURE quadratic_rate_pct``, and the specification's limit is 95% for each.
+Because the window starts and ends at a record's acceptance, a figure can read
+slightly over 100%.
 
 .. list-table::
    :header-rows: 1
