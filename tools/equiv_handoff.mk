@@ -43,8 +43,12 @@ endef
 # the checker refuses a path through a link, so each check runs in the real folder
 handoff_equiv_root = $(shell mkdir -p $(1) && realpath $(1))
 
+# the lane's RTL as its design file names it; an ECO's names its patched copy
+HANDOFF_LANE_DESIGN := designs/rast_lane.json
+handoff_lane_rtl = $(shell $(PYTHON) -c 'import json; print(*json.load(open("$(HANDOFF_LANE_DESIGN)"))["files"])')
+
 # $(1) folder, $(2) netlist
-handoff_lane_equiv = $(call handoff_equiv,$(call handoff_equiv_root,$(1)),rast_lane,$(2),$(lane_libs),,$(lane_reference_rtl),$(LANE_DIR)/1_synth_stages,rast_lane)
+handoff_lane_equiv = $(call handoff_equiv,$(call handoff_equiv_root,$(1)),rast_lane,$(2),$(lane_libs),,$(handoff_lane_rtl),$(LANE_DIR)/1_synth_stages,rast_lane)
 
 # $(1) folder, $(2) RTL
 define handoff_top_stages
