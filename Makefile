@@ -338,6 +338,8 @@ include tools/eco.mk
 include flow/eco/eco1.mk
 include tools/eco2.mk
 include flow/eco/eco2.mk
+include tools/eco3.mk
+include flow/eco/eco3.mk
 include flow/checks/leakage.mk
 
 # sign-off of every level from this checkout: each level to GDS and views, the sign-off command on
