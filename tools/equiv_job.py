@@ -23,6 +23,34 @@ def without_outputs(text, ports):
     return text[:header.start(1)] + kept + text[header.end(1):]
 
 
+REGISTER = re.compile(r"^\s*(?:DFF|SDF)\w*\s+\\(\S+?)(\$_\w+_)\s*\(", re.M)
+
+
+def registers_by_base(text):
+    """Register instances by their RTL name, the part before the suffix that synthesis adds."""
+    found = {}
+    for base, suffix in REGISTER.findall(text):
+        if base in found:
+            raise SystemExit(f"two registers of one RTL name {base}")
+        found[base] = base + suffix
+    return found
+
+
+def golden_names(candidate, golden):
+    """The candidate with each register named as the golden names it where only the synthesis suffix
+    differs, as after an ECO whose patch changed how a kept register was mapped."""
+    mine = registers_by_base(candidate)
+    theirs = registers_by_base(golden)
+    for base, name in sorted(mine.items()):
+        other = theirs.get(base)
+        if other is not None and other != name:
+            print(f"register {name} of the netlist takes the golden's name {other}")
+            candidate, count = re.subn(r"\\" + re.escape(name) + r"(?=\s)", lambda match: "\\" + other, candidate)
+            if count != 1:
+                raise SystemExit(f"{name} is named {count} times in the netlist")
+    return candidate
+
+
 parser = argparse.ArgumentParser(description="Writes the inputs and the job of an equivalence check.")
 parser.add_argument("design", help="designs/NAME.json")
 parser.add_argument("netlist")
@@ -48,6 +76,7 @@ netlist = without_outputs(Path(args.netlist).read_text(), args.remove_port)
 if args.golden:
     golden = without_outputs(Path(args.golden).read_text(), args.remove_port)
     (inputs / "golden.v").write_text(golden)
+    (inputs / "netlist.v").write_text(golden_names(netlist, golden))
     golden_files = "['inputs/golden.v', 'inputs/reference.v.boxes']"
     claim = "mode: strict\nregisters: paired\ncoarse_cells: false\n"
     if args.cloned_gates:
