@@ -67,15 +67,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=directed",
+      "+test=directed +then=lane_write_long_reset",
       "+test=random +seed=1 +then=drained_clear",
       "+test=random +seed=2 +then=drained_release",
-      "+test=lane_sweep",
+      "+test=lane_sweep +then=power_up_word",
       "+test=pixlink +then=drained_pixlink",
       "+test=reset_core +then=drained_fill",
       "+test=reset_ring +then=drained_resets",
       "+test=reset_min +seed=1 +then=drained_first",
-      "+test=ring",
+      "+test=ring +then=lane_write_short_reset",
       "+test=ring_align +seed=3",
       "+test=workload_capsule",
       "+test=workload_quad"
