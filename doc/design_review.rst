@@ -8,7 +8,9 @@ fixed in the specification. Checks of the built design against the
 specification found T1 to T5. The change of release 1.1 (STATUS bit 3, drained)
 was reviewed in the same way, and its hazards are U1 to U6. The leakage
 recovery of release 1.2 (ECO 2, a threshold swap on both released levels) has
-hazards V1 to V5. No requirement was eased.
+hazards V1 to V5. The mends of release 1.3 (ECO 3, a lane write taken across a
+core reset and the core's view of the ring at power-up) have hazards W1 to W4.
+No requirement was eased.
 
 Testbench runs are named by their plusargs, and lane runs are marked as such.
 A row R, S or T marked covered has passed in the release run's sign-off of both
@@ -18,8 +20,10 @@ runs/), whose bench runs the release's 12 top runs on the patched design with
 the drained runs behind six of them. Rows V1 to V5 are covered by the sign-off
 runs of ``rast_lane_eco2`` and ``rast_top_eco2``, the own checks and the
 hand-off checks of release 1.2 (run eco2 in runs/), and again by the release 1.2
-run (run release12). A row marked open names the
-run that is still to be made.
+run (run release12). Rows W1 to W4 are covered by the sign-off runs of
+``rast_lane_eco3`` and ``rast_top_eco3``, whose benches are the ECO's patched
+ones, and by the power-up runs from random start states (run eco3). A row marked
+open names the run that is still to be made.
 
 .. list-table::
    :header-rows: 1
@@ -401,3 +405,56 @@ run that is still to be made.
        until all 91 of its windows are checked, and eight draws of the swapped
        top, which with sign-off's draw check 1,707 of its 2,415 windows
      - covered at the lane; at the top, 708 windows never drawn
+   * - W1
+     - A request raised at a data word that comes while the node sees its
+       core in reset is cleared at the next ring edge, so it is a pulse of one
+       ring cycle. A core side that is out of reset by then must still catch
+       it and write once, and one in reset must write while it sees it.
+     - high
+     - At the specified periods the pulse spans more than four ``clk``
+       periods, so the two-flop synchronizer sees it high for at least three
+       edges. The handshake timing around a core reset states the one ring
+       cycle in which such a handshake is open.
+     - top +test=lane_write_long_reset (a write whose data word meets every
+       lane in reset for 100 ring cycles) and +test=lane_write_short_reset (a
+       minimum-length reset that lane 15 sees between header and data word);
+       lane +test=reset_handshake
+     - covered
+   * - W2
+     - The core now takes the ring reset from the ring synchronizer's output,
+       three ring edges ahead of the nodes' own reset and three edges ahead of
+       their release. A CLEAR_COLOR data word taken by the entry node in those
+       cycles raises a request that the core side no longer sees.
+     - medium
+     - Such a word is at one of the first five edges of the ring reset, whose
+       write the interface allows to be made or not, and the core copy keeps
+       its value. At the release the core side arms while the nodes are still
+       in reset, with the request low.
+     - top +test=reset_ring, +test=reset_min and +test=ring on the patched
+       design
+     - covered
+   * - W3
+     - The hold's synchronizer is cleared while the core sees the ring reset,
+       so a ring reset alone lets the dispatcher leave the hold about four ring
+       cycles earlier than before, and a clear that fell between the two
+       stages of a synchronizer would break the crossing's structure.
+     - medium
+     - A ring reset clears the hold in any case, and the clear acts on the
+       last stage only, so the first stage still takes the foreign signal and
+       nothing else.
+     - sign-off's crossings check of ``rast_top_eco3``; top +test=reset_ring
+     - covered
+   * - W4
+     - At power-up with both resets at their minimum lengths, a ring node in
+       its power-up state can take a word as the data word of a CLEAR_COLOR
+       write before the ring reset reaches it, and the core, already out of
+       reset, writes the core copy. The same gap lets the dispatcher read the
+       hold's power-up value.
+     - high
+     - The core's side of the clear-color handshake and the dispatcher's hold
+       are held idle from the third clk edge after the third ring edge, before
+       the core's first active edge. The reset section derives the order.
+     - top +test=power_up_word from random start states
+       (``scripts/power_up_starts.py``); the four-state run with ``rst_n``
+       released at 12.0 ns before ``ring_rst_n`` at 32.0 ns
+     - covered

@@ -99,8 +99,9 @@ The minimum lengths are derived in the specification's reset section. Both
 clocks must run while either reset is low, because each reset is also carried
 into the other domain. In func mode ``clk`` runs continuously, and ``ring_clk``
 may be stopped only while no word is in the ring. At power-up both resets are
-held low together, and the profile registers are undefined until they are
-written over the ring. After ``ring_rst_n`` rises, a word offered at one of the
+held low together, each for at least its minimum length, and the core acts on
+no power-up state of the ring. The profile registers are undefined until they
+are written over the ring. After ``ring_rst_n`` rises, a word offered at one of the
 first five rising edges of ``ring_clk`` at which ``ring_rst_n`` is high is
 dropped by every node, and the first word taken from the sixth edge on is a
 header.

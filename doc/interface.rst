@@ -638,8 +638,15 @@ A reset never keeps a handshake open longer.
      - closed within one ``clk`` period and three ring periods after
        ``rst_n`` falls at the lane's pin (at the top, after the core domain's
        distributed reset is asserted), and no later than without the reset.
-       Writes are refused without busy while the node sees the core in reset,
-       and taken afterwards
+       The one exception is a lane write whose header the node took before it
+       saw the reset and whose data word comes while it sees it. Its request
+       still rises at R, and the core side writes the register in reset or
+       after it. If the core side is in reset for the whole request, the
+       handshake is open in ring cycle d + 2 alone, so only a header in cycle
+       d + 1 finds it open. Otherwise it runs as without the reset and closes
+       by d + 6. Other writes are refused while the node sees the core in
+       reset, with busy clear unless they find such a handshake open, and
+       taken afterwards
    * - ``ring_rst_n``
      - closed before a reset of the minimum length ends, so the first write
        that the ring takes after the reset is not refused for it
@@ -747,16 +754,22 @@ Where requests meet
        refused by a node that sees its core in reset
    * - Write that reaches a node within the crossing time after ``rst_n``
        falls, before the node sees the reset
-     - may be reported taken. The register then holds its old or its new
-       value, either is allowed
+     - may be reported taken. A lane register then takes the new value. For
+       CLEAR_COLOR the ring copy takes the new value and the core copy is 0
+       after the reset
    * - Write to a node during ``ring_rst_n``
      - a word at one of the first five rising edges of ``ring_clk`` at which
        ``ring_rst_n`` is low can still be acted on by the entry node and the
        first lanes, so its write is made or not. A later word is lost with the
        packet, with no effect
-   * - Either reset while a handshake is open
-     - the write is made once or not at all. No write is made after a reset
-       without a new packet
+   * - ``rst_n`` while a lane write's handshake is open
+     - the write is made once, before the core reset, in it or after it
+   * - ``rst_n`` while the top's CLEAR_COLOR handshake is open
+     - the core copy is 0 after the reset
+   * - ``ring_rst_n`` while a handshake is open
+     - the write is made once or not at all
+   * - Either reset, after the handshake has closed
+     - no write is made again without a new packet
    * - Write to a node whose header comes 1 to 5 ring cycles after the data
        word of a write that the node took
      - refused, with busy set by a lane node, and the register holds the

@@ -654,8 +654,10 @@ The ring side sees the acknowledge through a two-flop synchronizer and drops
 the request, and the core side drops the acknowledge when it sees the request
 low. A node refuses a write while its handshake is open or while it sees its
 core side in reset. Either reset returns both sides to idle (see Clocks,
-resets and modes). A lane's core side keeps writing the held value while its
-core is in reset, so a write that the ring has taken is never lost. The top's
+resets and modes). A lane node decides a write at its header and raises the
+request at its data word, also when it has come to see its core in reset in
+between, and a lane's core side keeps writing the held value while its core is
+in reset, so a lane write that the ring has taken is never lost. The top's
 core side writes CLEAR_COLOR only after it has seen the request low since its
 last reset, so no write is replayed after either reset.
 
@@ -734,10 +736,13 @@ its release are synchronized. The synchronizer's output clears the
 ``seg_ready`` and ``pix_valid`` flops at the next edge, and a registered copy of
 it, the distributed reset, clears the rest of the domain one edge later.
 Therefore no port takes or offers a transfer while the logic behind it is in
-reset, and both ports change only at clock edges. The distributed reset of each
-domain is also crossed into the other domain through a two-flop synchronizer
-(``rast_sync``), where it returns that side of every ring-to-core handshake to
-idle. ``test_mode`` holds the outputs of the two reset synchronizers and of
+reset, and both ports change only at clock edges. Each reset is also crossed
+into the other domain through a two-flop synchronizer (``rast_sync``), where it
+returns that side of every ring-to-core handshake to idle. The ring domain takes
+the core's distributed reset. The core takes the output of the ring reset
+synchronizer, and while it sees the ring reset it also clears the last stage of
+the render hold's synchronizer (``rast_sync_clear``), so the dispatcher sees no
+hold. ``test_mode`` holds the outputs of the two reset synchronizers and of
 every crossed reset inactive, so scan alone controls the flops. The handshake
 synchronizers have no ``test_mode`` term, and a lane's pin-registered resets
 act in every mode.
@@ -794,6 +799,20 @@ replayed.
    * - ``ring_rst_n``
      - max(8 x 4.0 ns, 3 x 0.889 ns)
      - 32.0 ns
+
+At power-up every flop holds an arbitrary value, and a ring node leaves that
+state only when the ring reset reaches it, at the seventh rising edge of
+``ring_clk`` at which ``ring_rst_n`` is low. A core reset of the minimum length
+ends earlier: the core's registers act from the fifth rising edge of ``clk`` at
+which ``rst_n`` is high. The ring reset synchronizer's output is low from the
+third ring edge, which comes before ``rst_n`` rises because ``rst_n`` is held for
+three ring cycles. Its crossing is low by the third ``clk`` edge after that, so
+the core's side of the clear-color handshake is held idle and the dispatcher's
+hold at 0 before the core's first active edge, and they stay so until the ring
+reset ends. The core therefore acts on no power-up state of the ring nodes. A
+lane's core side, which writes while its core is in reset, can still write one
+profile register from its ring node's power-up state, while the profile
+registers are undefined.
 
 In simulation ``rst_n`` pulses of 5 or more own-clock cycles cleared the core
 domain and pulses of 4 did not. The functional minimum of ``ring_rst_n`` is 3

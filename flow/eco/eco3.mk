@@ -235,3 +235,19 @@ eco3-picture: $(ECO3_LANE)/.final.$(ECO3_LANE_FINAL_KEY) $(ECO3_TOP)/.final.$(EC
 		LANE_LEF=$(ECO3_LANE)/rast_lane.lef QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(TOOL_THREADS) -exit flow/eco/picture.tcl \
 		> $(ECO3_DIR)/pictures/picture.log 2>&1 || { tail -n 30 $(ECO3_DIR)/pictures/picture.log; exit 1; }
 	@ls $(ECO3_DIR)/pictures/eco1.png $(ECO3_DIR)/pictures/eco1_band.png
+
+# the top bench's power-up case from random start states, one for each seed; a start that fails or
+# cannot be judged fails the target. On release 1.2's RTL the same runs must find failing starts
+ECO3_POWER_UP_SEEDS := 4000
+ECO3_POWER_UP_WORKERS := 4
+
+.PHONY: eco3-power-up eco3-power-up-release12
+
+eco3-power-up: $(ECO3_DIR)/.sources.$(ECO3_SOURCES_KEY)
+	$(PYTHON) scripts/power_up_starts.py $(ECO3_SRC)/rtl $(ECO3_SRC)/tb/rast_top_tb.sv --design designs/rast_top_eco3.json \
+		--seeds $(ECO3_POWER_UP_SEEDS) --workers $(ECO3_POWER_UP_WORKERS) --build build/power_up_starts/eco3
+
+eco3-power-up-release12: $(ECO1_DIR)/.sources.$(ECO1_SOURCES_KEY) $(ECO3_DIR)/.sources.$(ECO3_SOURCES_KEY)
+	@if $(PYTHON) scripts/power_up_starts.py $(ECO1_SRC)/rtl $(ECO3_SRC)/tb/rast_top_tb.sv --design designs/rast_top_eco1.json \
+		--seeds $(ECO3_POWER_UP_SEEDS) --workers $(ECO3_POWER_UP_WORKERS) --build build/power_up_starts/release12; then \
+		echo "FAIL: every power-up start passed on release 1.2's RTL"; exit 1; fi; echo "release 1.2's RTL fails from some power-up starts, as expected"
