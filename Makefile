@@ -342,11 +342,12 @@ include tools/eco3.mk
 include flow/eco/eco3.mk
 include flow/checks/leakage.mk
 
-# sign-off of every level from this checkout: each level to GDS and views, the sign-off command on
-# the lane, ECO 2's lane, ECO 2's top, ECO 1's top and the top, one at a time, beside the layouts,
-# the hand-off views of releases 1.0, 1.1 and 1.2 with their checks, and the own checks on the final
-# layouts and sign-off's parasitics (scripts/signoff_schedule.sh). Every step runs, and the target
-# fails if any step failed. The top's sign-off needs the lane's pass on the same layout
+# sign-off of release 1.3 from this checkout: each level to GDS and views through the stages of
+# releases 1.0 to 1.2 and ECO 3, the sign-off command on ECO 3's lane and top, one at a time, beside
+# the layouts, release 1.3's hand-off views with their checks, the top bench's power-up case from
+# random starts, and the own checks on the final layouts and sign-off's parasitics
+# (scripts/signoff_schedule.sh). Every step runs, and the target fails if any step failed. The top's
+# sign-off needs the lane's pass on the same layout
 SIGNOFF_THREADS := 8
 # a run that changes the layout records its figures in runs/signoff.csv, which is then committed;
 # SIGNOFF_RECORD= checks them against the committed file instead

@@ -22,13 +22,10 @@ step() {
 }
 
 step model python3 -m pytest -q model/tests
-step lane_function signoff run signoff/rast_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_lane_function
-step top_function signoff run signoff/rast_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
-step eco1_function bash -c 'make eco1-sources && signoff run signoff/rast_top_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1_function'
-# ECO 2 changes no RTL or bench: its configurations name the lane's and ECO 1's designs, whose
-# benches run above, so only their lock and design checks run here
-step eco2_lane_design signoff run signoff/rast_lane_eco2.toml --only lock,design --out build/signoff/ci_eco2_lane_design
-step eco2_top_design bash -c 'make eco1-sources && signoff run signoff/rast_top_eco2.toml --only lock,design --out build/signoff/ci_eco2_top_design'
+# the released design is release 1.3, whose RTL and benches are patches on a copy of rtl/ and tb/
+step sources make eco3-sources
+step lane_function signoff run signoff/rast_lane_eco3.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_lane_function
+step top_function signoff run signoff/rast_top_eco3.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
 step lane_flow make check-lane
 step lane_equivalence make equiv-lane
 step lane_early signoff run signoff/rast_lane.toml --early build/rast_lane/7_place.def --out build/signoff/ci_lane_early

@@ -46,39 +46,26 @@ signoff_run() {
     signoff run "signoff/$1.toml" -j "$SIGNOFF_THREADS" $record --out "build/signoff/$1"
 }
 
-# one whole sign-off at a time: the lane's first, then release 1.2's, whose faults are the likeliest,
-# then release 1.1's top, so that its own checks and the leakage comparison run beside the last one
+# one whole sign-off at a time, each as soon as its layout and views exist
 signoff_stream() {
-    step lane_signoff signoff_run rast_lane
-    wait_for eco2_lane_layout
-    step eco2_lane_signoff signoff_run rast_lane_eco2
-    wait_for eco2_top_layout
-    step eco2_top_signoff signoff_run rast_top_eco2
-    step eco1_signoff signoff_run rast_top_eco1
-    step top_signoff signoff_run rast_top
+    wait_for lane_layout
+    step lane_signoff signoff_run rast_lane_eco3
+    wait_for top_layout
+    step top_signoff signoff_run rast_top_eco3
 }
 
-# the layouts that the sign-offs wait for, then each release's views and their checks, then the own
-# checks as the sign-offs that they read end; none of these holds more than a few threads
+# the layouts that the sign-offs wait for, then the views and their checks, then the own checks as
+# the sign-offs that they read end; none of these holds more than a few threads
 build_stream() {
-    step top_layout $SCHEDULE_MAKE gds-top views-top
-    step eco1_layout $SCHEDULE_MAKE eco1-gds eco1-views
-    step eco2_lane_layout $SCHEDULE_MAKE eco2-lane-gds eco2-lane-views
-    step eco2_top_layout $SCHEDULE_MAKE eco2-top-gds eco2-top-views
-    step eco2_handoff $SCHEDULE_MAKE eco2-handoff eco2-handoff-checks
-    step handoff $SCHEDULE_MAKE handoff handoff-checks
-    step eco1_handoff $SCHEDULE_MAKE eco1-handoff eco1-handoff-checks
-    wait_for eco2_lane_signoff eco2_top_signoff
-    step eco2_own_checks $SCHEDULE_MAKE eco2-own-checks
-    wait_for eco1_signoff
-    step eco1_own_checks $SCHEDULE_MAKE eco1-own-checks
-    step eco2_leakage $SCHEDULE_MAKE eco2-leakage
+    step lane_layout $SCHEDULE_MAKE eco3-lane-gds eco3-lane-views
+    step top_layout $SCHEDULE_MAKE eco3-top-gds eco3-top-views
+    step handoff $SCHEDULE_MAKE eco3-handoff eco3-handoff-checks
+    step power_up $SCHEDULE_MAKE eco3-power-up
     wait_for lane_signoff top_signoff
     # the last step, with the machine to itself: three flat timer sessions at once (30 GB)
-    step own_checks $SCHEDULE_MAKE signoff-own OWN_FLAT_JOBS=3
+    step own_checks $SCHEDULE_MAKE eco3-own-checks OWN_FLAT_JOBS=3
 }
 
-step lane_layout $SCHEDULE_MAKE gds-lane views-lane
 signoff_stream &
 signoff_pid=$!
 build_stream &
