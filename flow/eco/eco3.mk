@@ -112,7 +112,7 @@ eco3-lane: $(ECO3_LANE)/.final.$(ECO3_LANE_FINAL_KEY)
 eco3-lane-gds: $(ECO3_LANE)/.gds.$(ECO3_LANE_GDS_KEY)
 
 eco3-lane-views: $(ECO3_LANE_VIEWS) $(ECO3_LANE)/.abstract.$(ECO3_LANE_ABSTRACT_KEY) \
-	$(foreach mode,func shift,$(ECO3_LANE)/.sdc_$(mode).$(ECO3_LANE_SDC_KEY))
+	$(foreach mode,func shift,$(ECO3_LANE)/.sdc_$(mode).$(ECO3_LANE_SDC_KEY)) $(ECO2_LANE)/.abstract.$(ECO2_LANE_ABSTRACT_KEY)
 	@# the top keeps its routed database only if the lane's abstract is release 1.2's
 	@if cmp -s $(ECO2_LANE)/rast_lane.lef $(ECO3_LANE)/rast_lane.lef; then echo "rast_lane.lef of 1.3 equals 1.2's"; \
 		else diff $(ECO2_LANE)/rast_lane.lef $(ECO3_LANE)/rast_lane.lef | head -n 20; echo "FAIL: rast_lane.lef of 1.3 differs from 1.2's"; exit 1; fi
@@ -183,7 +183,7 @@ eco3-top: $(ECO3_TOP)/.final.$(ECO3_TOP_FINAL_KEY)
 eco3-top-gds: $(ECO3_TOP)/.gds.$(ECO3_TOP_GDS_KEY)
 
 eco3-top-views: $(foreach corner,ss tt ff,$(ECO3_TOP)/.view_$(corner).$(ECO3_TOP_VIEW_KEY)) $(ECO3_TOP)/.abstract.$(ECO3_TOP_ABSTRACT_KEY) \
-	$(foreach mode,func shift,$(ECO3_TOP)/.sdc_$(mode).$(ECO3_TOP_SDC_KEY))
+	$(foreach mode,func shift,$(ECO3_TOP)/.sdc_$(mode).$(ECO3_TOP_SDC_KEY)) $(ECO2_TOP)/.abstract.$(ECO2_TOP_ABSTRACT_KEY)
 	@if cmp -s $(ECO2_TOP)/rast_top.lef $(ECO3_TOP)/rast_top.lef; then echo "rast_top.lef of 1.3 equals 1.2's"; \
 		else diff $(ECO2_TOP)/rast_top.lef $(ECO3_TOP)/rast_top.lef | head -n 20; echo "FAIL: rast_top.lef of 1.3 differs from 1.2's"; exit 1; fi
 
@@ -220,21 +220,6 @@ eco3-handoff: eco3-lane-gds eco3-lane-views eco3-top-gds eco3-top-views
 # the hand-off checks of both levels on the views of 1.3, the netlists against the patched RTL
 eco3-handoff-checks: $(ECO3_DIR)/.sources.$(ECO3_SOURCES_KEY)
 	$(MAKE) --no-print-directory handoff-checks $(ECO3_LEVELS) HANDOFF_CHECKS_DIR=build/handoff_checks/eco3
-
-# the routed top with the cells that the ECO added highlighted (the lane's nine lie in each lane's ring node)
-.PHONY: eco3-picture
-
-eco3-picture: $(ECO3_LANE)/.final.$(ECO3_LANE_FINAL_KEY) $(ECO3_TOP)/.final.$(ECO3_TOP_FINAL_KEY)
-	@mkdir -p $(ECO3_DIR)/pictures
-	comm -13 <($(call eco1_cells,$(ECO2_LANE)/final.def)) <($(call eco1_cells,$(ECO3_LANE)/final.def)) \
-		| grep -v '^FILLER' > $(ECO3_LANE)/reports/eco_added_cells.txt
-	comm -13 <($(call eco1_cells,$(ECO2_TOP)/final.def)) <($(call eco1_cells,$(ECO3_TOP)/final.def)) \
-		| grep -v '^FILLER' > $(ECO3_TOP)/reports/eco_added_cells.txt
-	@wc -l $(ECO3_LANE)/reports/eco_added_cells.txt $(ECO3_TOP)/reports/eco_added_cells.txt
-	PICTURE_DEF=$(ECO3_TOP)/final.def PICTURE_DIR=$(ECO3_DIR)/pictures PICTURE_CELLS=$(ECO3_TOP)/reports/eco_added_cells.txt \
-		LANE_LEF=$(ECO3_LANE)/rast_lane.lef QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(TOOL_THREADS) -exit flow/eco/picture.tcl \
-		> $(ECO3_DIR)/pictures/picture.log 2>&1 || { tail -n 30 $(ECO3_DIR)/pictures/picture.log; exit 1; }
-	@ls $(ECO3_DIR)/pictures/eco1.png $(ECO3_DIR)/pictures/eco1_band.png
 
 # the top bench's power-up case from random start states, one for each seed; a start that fails or
 # cannot be judged fails the target. On release 1.2's RTL the same runs must find failing starts
