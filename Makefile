@@ -211,8 +211,11 @@ signoff-own:
 slvt-share:
 	$(PYTHON) scripts/slvt_share.py rast_lane=$(call own_layout,$(LANE_LAYOUTS)) rast_top=$(call own_layout,$(TOP_LAYOUTS))
 
+# the outline was derived from the frozen netlist, which an ECO's lane keeps under its patched synthesis
+UTILIZATION_SYNTH = $(LANE_DIR)/1_synth.v
+
 utilization:
-	$(PYTHON) scripts/utilization.py $(LANE_DIR)/1_synth.v $(call own_layout,$(LANE_LAYOUTS)) \
+	$(PYTHON) scripts/utilization.py $(UTILIZATION_SYNTH) $(call own_layout,$(LANE_LAYOUTS)) \
 		--floorplan $(LANE_DIR)/reports/floorplan.txt
 
 slice-check-instances:

@@ -193,7 +193,8 @@ ECO3_LANE_SIGNOFF := build/signoff/rast_lane_eco3
 ECO3_TOP_SIGNOFF := build/signoff/rast_top_eco3
 ECO3_OWN_DIR := build/own_checks/eco3
 ECO3_LEVELS := LANE_DIR=$(ECO3_LANE) LANE_LEF=$(ECO3_LANE)/rast_lane.lef LANE_LIB=$(ECO3_LANE)/rast_lane_ss.lib TOP_DIR=$(ECO3_TOP) \
-	LANE_RTL='$(ECO3_LANE_RTL)' TOP_RTL='$(ECO3_TOP_RTL)' HANDOFF_LANE_DESIGN=designs/rast_lane_eco3.json
+	LANE_RTL='$(ECO3_LANE_RTL)' TOP_RTL='$(ECO3_TOP_RTL)' HANDOFF_LANE_DESIGN=designs/rast_lane_eco3.json \
+	UTILIZATION_SYNTH=$(LANE_DIR)/1_synth.v
 
 .PHONY: eco3-own-checks eco3-handoff eco3-handoff-checks
 
