@@ -481,8 +481,57 @@ run release12) gave every one of them again.
        and signed off with
 
 ``make eco2-handoff`` writes release 1.2's views to ``build/handoff/1.2``,
+with a ``SHA256SUMS`` file. The files of the release 1.2 run are listed with
+their SHA-256 in its record.
+
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with two mends of the ring's write handshake at
+reset (ECO 3) on both levels. A lane write that the ring answers taken is made
+even when the lane sees a core reset between its header and its data word, and
+at power-up the core acts on no power-up state of the ring nodes. The ports and
+pins, the outline, the power grid, the clock tree's cells, the scan chains and
+the minimum reset lengths are those of release 1.2. The figures of this section
+come from the release 1.3 run (``make signoff`` on a clean checkout, run
+release13).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Change from release 1.2
+   * - register map, programming
+     - none. The outcomes of a lane write across ``rst_n`` and the
+       handshake's timing around a core reset are those of the interface
+       specification (Write handshake, Where requests meet)
+   * - resets
+     - the same minimum lengths, which also hold at power-up. The core sees
+       the render hold as clear while it sees the ring reset
+   * - ports and pins
+     - none. The LEF of both levels is byte for byte that of release 1.2
+   * - netlist
+     - each lane's ring node has 9 new cells in place of 2, and the top's
+       reset crossing and hold synchronizer 3 new gates and 6 buffers in place
+       of one gate. Every other cell keeps its place and master
+   * - timing model
+     - the same pins, arcs and constraints, written again from the ECO's
+       layouts. At the table points of ``scripts/view_diff.py`` the lane's
+       arcs move by at most 2.1 ps (setup on ``test_mode``) and the top's
+       clock-to-output arcs by at most 5.8 ps (``scan_out[1]`` at SS). The
+       top's setup arc on ``test_mode``, a static input, is 31.9 ps larger at
+       SS
+   * - GDS, SPEF, SDC
+     - written again from the ECO's layouts
+   * - lane
+     - release 1.3's own lane views, which the top of release 1.3 is timed
+       and signed off with
+
+``make eco3-handoff`` writes release 1.3's views to ``build/handoff/1.3``,
 with a ``SHA256SUMS`` file, and ``make signoff`` writes them too. The files
-of the release 1.2 run are listed with their SHA-256 in its record.
+of the release 1.3 run are listed with their SHA-256 in its record.
 
 
 Hand-off views
@@ -530,12 +579,13 @@ Hand-off views
      - the Python package ``rast_model``, which defines the arithmetic and the
        tile output
 
-``make handoff`` builds every level from a clean checkout to GDS and writes
+The views of the current release, 1.3, are those that ``make eco3-handoff``
+writes to ``build/handoff/1.3`` (see Release 1.3). ``make handoff`` writes
 release 1.0's views to ``build/handoff/rast_lane`` and
 ``build/handoff/rast_top``, with a ``SHA256SUMS`` file, and leaves the later
-releases' folders below ``build/handoff`` as they are. The Liberty models give the latest and earliest clock
-arrival over all the block's register clock pins, so the SoC clock tree can be
-balanced to them.
+releases' folders below ``build/handoff`` as they are. The Liberty models give
+the latest and earliest clock arrival over all the block's register clock
+pins, so the SoC clock tree can be balanced to them.
 
 Checking the views
 ~~~~~~~~~~~~~~~~~~

@@ -755,8 +755,9 @@ Where requests meet
    * - Write that reaches a node within the crossing time after ``rst_n``
        falls, before the node sees the reset
      - may be reported taken. A lane register then takes the new value. For
-       CLEAR_COLOR the ring copy takes the new value and the core copy is 0
-       after the reset
+       CLEAR_COLOR the ring copy takes the new value, and the core copy takes
+       it only if the data word passes the entry node once the node sees the
+       core out of reset again. Otherwise the core copy is 0 after the reset
    * - Write to a node during ``ring_rst_n``
      - a word at one of the first five rising edges of ``ring_clk`` at which
        ``ring_rst_n`` is low can still be acted on by the entry node and the

@@ -262,3 +262,39 @@ clocks until a tree is built. Area is the placed standard-cell area.
      - n/a
      - 0
      - 1,707 of 2,415 windows checked over nine draws, every draw PASS
+   * - `eco3-top-try <2026-12-27-eco3.rst>`_
+     - top
+     - ECO 3 with the hold's gate written by hand on the synchronizer's output, to the final stage; replaced
+     - -42.2, then -10.7 (flow)
+     - -1,434.5, then -158.5 (flow)
+     - +14.7 (FF, flow)
+     - 0
+     - not run
+     - the dispatcher's path from the hold ran through the new gate, with its enable from the west edge
+   * - `eco3 <2026-12-27-eco3.rst>`_
+     - both
+     - ECO 3 on release 1.2's routed lane and top, to GDS, views and sign-off
+     - +10.2 lane, +9.3 top
+     - 0
+     - +9.8 and +9.7 (FF)
+     - 0
+     - 0
+     - lane 9 cells added, 2 removed; top 9 added, 1 removed; no cell moved
+   * - `release13 <2026-12-27-release13.rst>`_
+     - both
+     - make signoff on 5a064bc, release 1.3: both sign-offs, views, power-up starts passed in 100 minutes; own checks failed on utilization, passed at b573e03
+     - +10.2 lane, +9.3 top
+     - 0
+     - +9.8 and +9.7 (FF)
+     - 0
+     - 0
+     - power-up case: 0 of 4,000 random starts failed
+   * - `drc-eco3-top <2026-12-27-release13.rst>`_
+     - top
+     - sign-off's drc with --seed 4 on release 1.3's top
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - with sign-off's draw, 750 of 2,415 windows checked, all 8 that hold the ECO's cells

@@ -25,6 +25,19 @@ rast_lane_eco2,setup_slack_ns,0.010207
 rast_lane_eco2,synth_cells,28971
 rast_lane_eco2,timed_endpoints,22140
 rast_lane_eco2,wire_length_um,179869
+rast_lane_eco3,cell_area_um2,4983.85
+rast_lane_eco3,core_area_um2,7289.18
+rast_lane_eco3,die_area_um2,7486.42
+rast_lane_eco3,excepted_endpoints,3232
+rast_lane_eco3,exceptions,14
+rast_lane_eco3,hold_slack_ns,0.009802
+rast_lane_eco3,max_delays_ns,10.8889
+rast_lane_eco3,period_ns,0.8889
+rast_lane_eco3,power_mw,10.6512
+rast_lane_eco3,setup_slack_ns,0.010207
+rast_lane_eco3,synth_cells,29182
+rast_lane_eco3,timed_endpoints,22140
+rast_lane_eco3,wire_length_um,179912
 rast_top,bench_capsule_rate_pct,100.04
 rast_top,bench_cycles,10658
 rast_top,bench_quadratic_rate_pct,100.1
@@ -73,3 +86,19 @@ rast_top_eco2,setup_slack_ns,0.009655
 rast_top_eco2,synth_cells,20946
 rast_top_eco2,timed_endpoints,35094
 rast_top_eco2,wire_length_um,890266
+rast_top_eco3,bench_capsule_rate_pct,100.04
+rast_top_eco3,bench_cycles,10658
+rast_top_eco3,bench_quadratic_rate_pct,100.1
+rast_top_eco3,cell_area_um2,4686.76
+rast_top_eco3,core_area_um2,99740.3
+rast_top_eco3,die_area_um2,237302
+rast_top_eco3,excepted_endpoints,182
+rast_top_eco3,exceptions,16
+rast_top_eco3,hold_slack_ns,0.009726
+rast_top_eco3,max_delays_ns,16.3334
+rast_top_eco3,period_ns,0.8889
+rast_top_eco3,power_mw,259.398
+rast_top_eco3,setup_slack_ns,0.009333
+rast_top_eco3,synth_cells,20437
+rast_top_eco3,timed_endpoints,35093
+rast_top_eco3,wire_length_um,890882
