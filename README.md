@@ -22,83 +22,76 @@ manual is [doc/integration.rst](doc/integration.rst). Runs are recorded in
 
 ## Releases
 
-Release 1.2 is commit 18f83fa. It is release 1.1 with ECO 2, which recovers
-leakage by moving cells of the lane and of the top's own logic to a higher
-threshold where their paths keep their slack, with every cell's place, pins
-and wires held (run [eco2](runs/2026-12-26-eco2.rst)). One uninterrupted
-`make signoff` on a clean clone of 18f83fa, with an empty build folder and the
-locked limits and RTL beside it, built releases 1.0, 1.1 and 1.2 from the RTL,
-signed off all five configurations (SIGNOFF PASS each), wrote and checked the
-three releases' views, ran the own checks on each release's layouts with
-sign-off's parasitics, and found the block's leakage at the slow corner at
-49.50% of release 1.1's. Every step passed, in 208 minutes (run
-[release12](runs/2026-12-26-release12.rst)), and every sign-off figure equals
-the one recorded. The figures of release 1.2 below are from that run, and
-equal those of the ECO's own runs. In that run release 1.0's view step removed release 1.2's
-view folder, written earlier in the run. Commit ec95ff6 fixes the step, which
-no stage key reads; on the run's build it leaves all three releases' views.
+Release 1.3 is release 1.2 with ECO 3, which mends two faults of the ring's
+write handshake at reset on both levels: a lane write that the ring answers
+taken is now made when the lane sees a core reset between its header and its
+data word, and at power-up the core acts on no power-up state of the ring nodes
+(run [eco3](runs/2026-12-27-eco3.rst)). One uninterrupted `make signoff` on a clean clone of
+5a064bc, with an empty build folder and the locked limits and RTL beside it,
+built both levels through the earlier releases' stages, signed off ECO 3's lane
+and top (SIGNOFF PASS each), wrote and checked release 1.3's views and ran the
+power-up case from 4,000 random starts (none failed), in 100 minutes (run
+[release13](runs/2026-12-27-release13.rst)). Its last step, the own checks,
+failed on the utilization check alone, which read the ECO's patched
+resynthesis in place of the netlist that the lane's outline was derived from.
+Commit b573e03 gives it that netlist, and the own checks then passed on the
+run's build. Release 1.3 is therefore not yet declared: a one-piece
+`make signoff` of the final commit is still to be run.
 
-Release 1.1 is commit c74fcab. It is release 1.0 with ECO 1, which adds STATUS
-bit 3 (drained) as a change on the released routed top. One uninterrupted
-`make signoff` on a clean clone of c74fcab, with an empty build folder and the
-locked limits and RTL beside it, rebuilt release 1.0 at both levels and signed
-both off, ran the own checks and wrote and checked release 1.0's views, then
-built ECO 1 on the rebuilt top, signed it off, ran the own checks on its layout
-with sign-off's parasitics, and wrote and checked release 1.1's views. Every
-step passed, in 316 minutes (run [release11](runs/2026-12-26-release11.rst)).
-The figures of releases 1.0 and 1.1 below are from that run, and the release
-1.2 run gave every one of them again. Later commits change no stage key of
-either release's layouts: ECO 2's stages and scripts are new files.
+Release 1.2 is commit 18f83fa, release 1.1 with ECO 2, which recovers leakage by
+moving cells of the lane and of the top's own logic to a higher threshold where
+their paths keep their slack (run [eco2](runs/2026-12-26-eco2.rst)). Release
+1.1 is commit c74fcab, release 1.0 with ECO 1, which adds STATUS bit 3
+(drained) on the routed top (run [eco1](runs/2026-12-26-eco1.rst)). Release
+1.0 is commit e7244de. Each was declared by a one-piece `make signoff` on a
+clean clone (runs [release](runs/2026-12-25-release.rst),
+[release11](runs/2026-12-26-release11.rst) and
+[release12](runs/2026-12-26-release12.rst)). At commit 2db7989, `make signoff`
+builds, signs off and checks releases 1.0, 1.1 and 1.2 together (208 minutes);
+from release 1.3 on it judges the current release alone. The earlier
+releases' sign-off configurations, view and own-check targets, leakage
+comparison and DRC draws stay in the tree as make targets, outside
+`make signoff` and CI.
 
-Release 1.0 is commit e7244de, signed off by its own one-piece run (run
-[release](runs/2026-12-25-release.rst), 172 minutes). The release 1.1 run
-rebuilt its layouts with the same stage keys, and every figure of its sign-off
-runs equals the one recorded for release 1.0 in `runs/signoff.csv`.
+Each ECO is a make stage on the routed databases of the release before it, with
+any RTL or bench change as a patch in `eco/` that make applies to a copy
+(`rtl/` and `tb/` stay as released), and its own sign-off configurations,
+which include the locked limits and hold the start with a `[frozen]` table and
+goals. ECO 3's patches apply after ECO 1's. It brings the new fan-in cones of
+the registers that its patch changes into release 1.2's routed lane
+(`u_ring.request`: 9 cells in place of 2) and top (the core's copy of the ring
+reset and the last stage of the hold's synchronizer: 3 gates and 6 buffers in
+place of one gate), and moves no released cell.
 
-ECO 1 is specified in the interface specification under STATUS in release 1.1,
-and its flow and first sign-off are in run [eco1](runs/2026-12-26-eco1.rst).
-The RTL and bench changes are patches in `eco/eco1/`, applied by make to a
-copy, and `rtl/` stays as released. The ECO brings the patch's 118 cells and 50
-repair buffers into the routed top, removes 6 gates, and moves or resizes no
-released cell. Its sign-off configuration, `signoff/rast_top_eco1.toml`,
-includes the top's locked limits and holds the released top with a `[frozen]`
-table. The picture of the ECO'd top marks the added cells:
-[runs/rast_top_eco1.png](runs/rast_top_eco1.png).
+| Target | Limit | Lane, release 1.2 | Top, release 1.2 | Lane, release 1.3 | Top, release 1.3 |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 28 checks (frozen and goals among them) | PASS, 30 checks (frozen, goals and levels among them) | PASS, 28 checks (frozen and goals among them) | PASS, 30 checks (frozen, goals and levels among them) |
+| Size | lane 28,000 cells, top 17,000 of its own (ceilings 56,000 and 34,000) | 28,971 synthesized, 5,504 flops; 31,979 placed | 20,946 synthesized; 32,699 placed | 31,986 placed (the patched synthesis, the ECO's reference, holds 29,182) | 32,707 placed (the patched synthesis holds 20,437) |
+| All levels | about 465,000 placed cells | | 544,363 placed | | 544,483 placed |
+| Outline | lane 2:1 at 58%, 7,420 to 7,550 um2; top at most 240,000 um2 | 122.688 x 61.020 um, 7,486.4 um2, 57.98% | 1,046.304 x 226.800 um, 237,301.7 um2 | unchanged | unchanged |
+| ECO goals | ECO 2: moved, added, removed and rerouted 0; ECO 3: moved 0, added and rerouted within the patch's bounds | 0 moved, added or removed; 8,977 resized; every layer unchanged | 0 moved, added or removed; 5,636 resized; every layer unchanged | 0 moved; 9 added (at most 26), 2 removed; 27 nets rerouted (at most 68) | 0 moved; 9 added (at most 10), 1 removed; 17 nets rerouted (at most 28); M7 to M9 unchanged |
+| Setup at SS, 888.9 ps | no negative slack | +10.2 ps | +9.7 ps | +10.2 ps | +9.3 ps |
+| Hold at SS and FF | no negative slack | +26.0 ps SS, +9.8 ps FF | +31.7 ps SS, +9.7 ps FF | +26.0 ps SS, +9.8 ps FF | +31.7 ps SS, +9.7 ps FF |
+| Shift mode, 100 MHz | no negative slack | setup +6.65 ns | setup +3.50 ns | setup +6.65 ns | setup +3.50 ns |
+| Insertion delay | at most 595 ps, every sink and corner | | clk 540.6 ps SS, 434.3 TT, 383.8 FF; ring_clk 442.1 ps SS | | clk 540.6 ps SS, 434.3 TT, 383.8 FF; ring_clk 442.1 ps SS |
+| Skew | 100 ps block-wide, 80 ps within a lane | | clk 73.5 ps, 18.0 ps within a lane; ring_clk 44.7 ps | | clk 73.5 ps, 18.0 ps within a lane; ring_clk 44.6 ps |
+| Flat timing with the lanes | no negative slack | | setup +9.7 ps SS, hold +26.0 ps SS, +9.7 ps FF; across lane boundaries setup +66.7 ps, hold +24.3 ps | | setup +9.3 ps SS, hold +26.0 ps SS, +9.7 ps FF; across lane boundaries setup +66.7 ps, hold +24.3 ps |
+| SLVT share | at most 32% per level | 4.62% | 2.38% | 4.61% | 2.38% |
+| Slice-column registers | at least 60% of lane flops, within 1 um in every lane | 3,718 of 5,504 (67.6%) | worst 0.000 um in all 16 instances | the same places | worst 0.000 um in all 16 instances |
+| Static IR drop | 0.5% lane, 2.5% top | 0.437% VDD, 0.495% VSS | 2.04% VDD, 1.84% VSS | 0.437% VDD, 0.495% VSS | 2.04% VDD, 1.84% VSS |
+| Power (estimate) | | 10.65 mW | 259.39 mW at TT | 10.65 mW | 259.40 mW at TT |
+| Leakage at TT | release 1.2: at most half of release 1.1's | 0.038 mW (38.6%) | 1.053 mW (own cells 35%) | 0.038 mW | 1.053 mW |
+| Capsule and quadratic rates | at least 95% of peak | | 100.04% and 100.10% | | 100.04% and 100.10% |
+| Coverage, mutants | sign-off's bars | 100% lines and branches; mutants 100% (control 95%), on release 1.1's benches | the same | 100% lines and branches; mutants 100% (control 95%), on the ECO's benches | the same |
+| Resets from random starts | no start fails | | | | power-up case, 4,000 starts: none failed (release 1.2: 9 failed) |
+| Scan shift through every chain | exact | 2,695, 2,694, 115 | 23,045 (three chains), 23,046, 1,025, 1,024 | 2,695, 2,694, 115 | 23,045 (three chains), 23,046, 1,025, 1,024 |
+| Four-state reset | no control output unknown | none, RTL and netlist | none, patched RTL and netlist | none, patched RTL and netlist | none, patched RTL and netlist, with `rst_n` released at 12.0 ns before `ring_rst_n` at 32.0 ns |
+| Hand-off views | checked against the layout | LEF byte for byte release 1.1's; Liberty within 2.11 ps (1,248 arcs a corner), netlist proved | LEF byte for byte release 1.1's; Liberty within 6.29 ps (1,380 arcs a corner), netlist proved equal to the patched RTL in two steps | LEF byte for byte release 1.2's; Liberty within 2.11 ps, netlist proved equal to the patched RTL | LEF byte for byte release 1.2's; Liberty within 6.29 ps, netlist proved equal to the patched RTL in two steps |
+| Landing check | passes | | `make ci` on a fresh clone of a92e446: 11 passed, 0 failed, in 13.4 minutes | | `make ci` with an empty HOME on a fresh clone of b573e03: 9 passed, 0 failed, in 13.6 minutes (later commits change documents and records only) |
 
-ECO 2 changes no RTL, bench or workload: its configurations name the lane's and
-ECO 1's designs, so its power comes from release 1.1's activity. It is a make
-stage on each released routed database (`make eco2-lane`, `make eco2-top`),
-whose sign-off configurations, `signoff/rast_lane_eco2.toml` and
-`signoff/rast_top_eco2.toml`, include the locked limits and hold the released
-databases with `[frozen]` tables (every layer, the placement, the clock tree
-and the logic) and leakage and power goals. The picture of the swapped lane
-marks its 8,977 swapped cells: [runs/rast_lane_eco2.png](runs/rast_lane_eco2.png).
-
-| Target | Limit | Lane, releases 1.0 and 1.1 | Top, release 1.0 | Top, release 1.1 | Lane, release 1.2 | Top, release 1.2 |
-|---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 27 checks | PASS, 29 checks (levels among them) | PASS, 30 checks (frozen, goals and levels among them) | PASS, 28 checks (frozen and goals among them) | PASS, 30 checks (frozen, goals and levels among them) |
-| Size | lane 28,000 cells, top 17,000 of its own (ceilings 56,000 and 34,000) | 28,971 synthesized, 5,504 flops; 31,979 placed | 20,447 synthesized, 6,166 flops; 32,537 placed | 20,946 synthesized; 32,699 placed | unchanged; 8,977 cells moved to a higher threshold | unchanged; 5,636 cells moved to a higher threshold |
-| All levels | about 465,000 placed cells | | 544,201 placed (16 x 31,979 + 32,537) | 544,363 placed | | 544,363 placed |
-| Outline | lane 2:1 at 58%, 7,420 to 7,550 um2; top at most 240,000 um2 | 122.688 x 61.020 um, 7,486.4 um2, 57.98% | 1,046.304 x 226.800 um, 237,301.7 um2 | unchanged | unchanged | unchanged |
-| ECO goals | ECO 1: cells moved 0, added at most 236, nets rerouted at most 496; ECO 2: moved, added, removed and rerouted 0 | | | 0 moved, 0 resized; 168 added, 6 removed; 380 nets rerouted; M8, M9, V7, V8 unchanged | 0 moved, added or removed; 0 nets rerouted; 8,977 resized; every layer M1 to M9, Pad, V0 to V9 unchanged | 0 moved, added or removed; 0 nets rerouted; 5,636 resized; every layer unchanged |
-| Setup at SS, 888.9 ps | no negative slack | +31.5 ps | +50.9 ps | +50.9 ps | +10.2 ps | +9.7 ps |
-| Hold at SS and FF | no negative slack | +24.8 ps SS, +9.6 ps FF | +31.7 ps SS, +9.6 ps FF | +31.7 ps SS, +9.6 ps FF | +26.0 ps SS, +9.8 ps FF | +31.7 ps SS, +9.7 ps FF |
-| Shift mode, 100 MHz | no negative slack | setup +6.70 ns | setup +3.53 ns | setup +3.52 ns | setup +6.65 ns | setup +3.50 ns |
-| Insertion delay | at most 595 ps, every sink and corner | | clk 540.8 ps SS, 434.5 TT, 383.8 FF; ring_clk 442.0 ps SS | clk 540.6 ps SS, 434.3 TT, 383.8 FF; ring_clk 442.1 ps SS | | clk 540.6 ps SS, 434.3 TT, 383.8 FF; ring_clk 442.1 ps SS |
-| Skew | 100 ps block-wide, 80 ps within a lane | | clk 73.7 ps, 17.9 ps within a lane; ring_clk 44.7 ps | clk 73.5 ps, 17.9 ps within a lane; ring_clk 44.7 ps | | clk 73.5 ps, 18.0 ps within a lane; ring_clk 44.7 ps |
-| Flat timing with the lanes | no negative slack | | setup +31.5 ps SS, hold +24.8 ps SS, +9.6 ps FF; across lane boundaries setup +200.8 ps, hold +20.0 ps | the same; across lane boundaries hold +19.8 ps | | setup +9.7 ps SS, hold +26.0 ps SS, +9.7 ps FF; across lane boundaries setup +66.7 ps, hold +24.3 ps |
-| SLVT share | at most 32% per level | 20.14% | 11.46% | 11.57% | 4.62% | 2.38% |
-| Slice-column registers | at least 60% of lane flops, within 1 um in every lane | 3,718 of 5,504 (67.6%) | worst 0.000 um in all 16 instances | the same | the same places | worst 0.000 um in all 16 instances |
-| Static IR drop | 0.5% lane, 2.5% top | 0.438% VDD, 0.496% VSS | 2.04% VDD, 1.84% VSS | 2.04% VDD, 1.84% VSS | 0.437% VDD, 0.495% VSS | 2.04% VDD, 1.84% VSS |
-| Power (estimate) | | 10.85 mW | 262.64 mW at TT | 262.66 mW at TT | 10.65 mW | 259.39 mW at TT |
-| Leakage, TT and SS (SS is the project's own figure) | release 1.2: at most half of release 1.1's, for the lane, the top's own cells and the block at SS | 0.097 mW TT, 0.652 mW SS | | 1.093 mW TT (own cells 0.061, memories 1.031), 1.462 mW SS; block 11.90 mW SS | 0.038 mW TT (38.6%), 0.292 mW SS | 1.053 mW TT (own cells 0.022, 35%), 1.214 mW SS; block 5.89 mW SS (49.5%) |
-| Capsule and quadratic rates | at least 95% of peak | | 100.04% and 100.10% | 100.04% and 100.10%, every release 1.0 run bit-exact | | 100.04% and 100.10% |
-| Coverage, mutants | sign-off's bars | 100% lines and branches; mutants 100% (control 95%) | the same | the same | the same, on release 1.1's benches | the same, on release 1.1's benches |
-| Scan shift through every chain | exact | 2,695, 2,694, 115 | 23,045 (three chains), 23,046, 1,025, 1,024 | the same; the 3 new registers are outside the chains | exact on the swapped netlist: 2,695, 2,694, 115 | exact on the swapped netlists: 23,045 (three chains), 23,046, 1,025, 1,024 |
-| Four-state reset | no control output unknown | none, RTL and netlist | none, RTL and netlist | none, patched RTL and netlist | none, RTL and netlist (the swap changes no function) | none, patched RTL and netlist |
-| Hand-off views | checked against the layout | Liberty within 2.0 ps (1,248 arcs a corner), LEF, netlist proved | Liberty within 8.75 ps (1,380 arcs a corner), LEF, netlist proved in two steps | LEF byte for byte release 1.0's; Liberty within 8.75 ps (1,380 arcs a corner), netlist proved equal to the patched RTL in two steps | LEF byte for byte release 1.1's; Liberty within 2.11 ps (1,248 arcs a corner), netlist proved | LEF byte for byte release 1.1's; Liberty within 6.29 ps (1,380 arcs a corner), netlist proved equal to the patched RTL in two steps |
-| Landing check | passes | | | `make ci` on a fresh clone of 1c1c765: 9 passed, 0 failed, in 17.7 minutes | | `make ci` on a fresh clone of a92e446: 11 passed, 0 failed, in 13.4 minutes (later commits change the README and records only) |
-
+The release 1.2 columns are those of the release 1.2 run (run release12), at
+commit 2db7989 and before. The release 1.3 columns are those of the release 1.3 run (run release13) on
+5a064bc, with the own checks re-run at b573e03 on its build.
 
 ### Closed
 
@@ -114,8 +107,11 @@ marks its 8,977 swapped cells: [runs/rast_lane_eco2.png](runs/rast_lane_eco2.png
 - SIGNOFF PASS at both levels, every own check passing, in one `make signoff`,
   for release 1.0 and again, with ECO 1 signed off and its own checks on
   sign-off's parasitics, for release 1.1, and for release 1.2, with all five
-  configurations in one run. The release 1.1 run rebuilt release 1.0's
-  hand-off views byte for byte.
+  configurations in one run (at commit 2db7989). The release 1.1 run rebuilt
+  release 1.0's hand-off views byte for byte. For release 1.3, both
+  sign-offs, the views and their checks and the power-up starts passed in one
+  `make signoff` (run release13), and its own checks passed once the
+  utilization check read the outline's netlist (b573e03).
 - Hand-off views of both levels (`make handoff`), each checked against its
   layout by the project's own scripts (`make handoff-checks`): the lane's
   Liberty within 2.0 ps and the top's within 8.75 ps of the timing runs, the
@@ -178,6 +174,23 @@ marks its 8,977 swapped cells: [runs/rast_lane_eco2.png](runs/rast_lane_eco2.png
   [margins](runs/2026-12-26-margins.rst)): the memories' clock pins hang on
   buffers of their own after the tree is balanced on the registers alone, and
   the lane's worst VSS node lies under two adjacent clock buffers.
+- ECO 3 (a lane write answered taken is made across a core reset, and the core
+  acts on no power-up state of the ring): RTL and bench patches in `eco/eco3/`,
+  the ECO as make stages on release 1.2's routed lane and top
+  (`make eco3-lane eco3-top`), sign-off configurations with `[frozen]` tables
+  and goals from the patch, the interface's outcomes and handshake timing
+  around a core reset and the reset section's power-up order restated, and
+  review rows W1 to W4 with their runs. The top bench's new runs
+  lane_write_long_reset and lane_write_short_reset and the lane's written-value
+  check fail on release 1.2 and pass on release 1.3, and the power-up case
+  fails from 9 of 4,000 random starts on release 1.2 and from none on release
+  1.3 (`make eco3-power-up`, `make eco3-power-up-release12`; run eco3).
+- Twelve statements of the specification made true or exact in place: the
+  magnitude's error, the distance unit, ring words during `ring_rst_n`, writes
+  during a core reset, `pix_valid` at a core reset, the STATUS bit 3 driver
+  rule and lag, the last cycle of a release in flight, the records taken while
+  the dispatcher is stopped, the throughput window, a tile's 543 cycles, and
+  which clock may stop in func mode.
 - Release 1.2 declared at 18f83fa: its one-piece `make signoff` from a clean
   checkout passed every step in 208 minutes, within five hours, with the same
   figures as the step-by-step runs (run
@@ -187,11 +200,20 @@ marks its 8,977 swapped cells: [runs/rast_lane_eco2.png](runs/rast_lane_eco2.png
 
 ### Open
 
-- The swapped top's DRC: sign-off's draw in the release 1.2 run and eight
-  `--seed` draws passed and checked 1,707 of its 2,415 windows, so 708 were
-  never drawn (run eco2). The windows of each draw are kept in
-  `runs/rast_top_eco2_drc_windows.txt` (`scripts/drc_windows.py --save`), so
-  that later draws add to the count.
+- Release 1.3 is not declared. Its one-piece `make signoff` on 5a064bc passed
+  every step but the own checks' utilization check, which was given the wrong
+  netlist. At b573e03 the own checks pass on that run's build, but no
+  one-piece `make signoff` of b573e03 or later has been run (about 100
+  minutes).
+- The top's DRC: on release 1.2's layout, sign-off's draw and eight `--seed`
+  draws passed and checked 1,707 of its 2,415 windows, so 708 were never drawn
+  (run eco2; window lists in `runs/rast_top_eco2_drc_windows.txt`). Release
+  1.3's top differs from it where ECO 3 placed cells or rerouted wires, in the
+  top and in each lane. On release 1.3's layout, sign-off's
+  draw and a `--seed 4` draw passed and check 750 windows, among them all 8
+  that hold the top's new cells (`runs/rast_top_eco3_drc_windows.txt`), and
+  the lane's draw checks the one lane window that holds its new cells. Windows that hold only rerouted wires were
+  not counted.
 - The swap leaves the top's worst hold path (+9.7 ps at FF, pixel output to the
   color buffer's address) as it was. Its one LVT cell was taken back three
   times because it loads a net of a setup path into the same macro that fell
@@ -228,13 +250,24 @@ marks its 8,977 swapped cells: [runs/rast_lane_eco2.png](runs/rast_lane_eco2.png
   VSS (0.495% against 0.5% after ECO 2), top hold +9.7 ps at FF on the pixel
   output to the color buffer's address, and release 1.1's top view of
   `pix_ready` at 8.75 ps from the timing run against a 10 ps tolerance (6.29
-  ps in release 1.2). ECO 2 leaves setup at +10.2 ps (lane) and +9.7 ps (top)
-  at SS, where release 1.1 had +31.5 and +50.9 ps.
+  ps in releases 1.2 and 1.3). ECO 2 leaves setup at +10.2 ps (lane) and
+  +9.7 ps (top) at SS, where release 1.1 had +31.5 and +50.9 ps, and release
+  1.3's top has +9.3 ps.
+- The four-state run looks at the ports only. On release 1.2 it shows no
+  unknown control output, although a probe of its RTL run saw the
+  dispatcher's hold unknown from 16 to 29 ns while the core was out of reset
+  (run eco3), so the power-up fault is shown by the random starts alone.
+- The lane bench's core-reset window drives two of its 30 resets for 11.84 and
+  11.75 ns, under the 12.0 ns minimum, because it counts `clk` edges from a
+  ring edge (run eco3). At power-up a lane's core side can still write one
+  profile register from its ring node's power-up state, while the profile
+  registers are undefined.
 - ECO 1's three new registers are plain flops outside the scan chains, so the
   chains keep release 1.0's lengths (reason in the integration notes). The ECO
   holds only M8, M9, V7 and V8 unchanged: the router also moves released
   neighbours' wires on M1 to M7 (run eco1).
-- The placed cell count, 544,201 over both levels (544,363 in release 1.1), is 17% above the estimate
+- The placed cell count, 544,483 over both levels in release 1.3 (544,201 in
+  release 1.0), is 17% above the estimate
   of about 465,000. Scan flops, the clock trees, and setup, slew and hold repair
   add about 3,000 cells to each lane and 12,000 to the top beyond synthesis.
 - Block-wide `clk` skew rose from 55.3 ps to 73.7 ps with the wider lane. The
@@ -258,24 +291,21 @@ The test command, which CI runs on a clean checkout:
 
     make ci
 
-It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants`
-at both levels, ECO 1's lock, design and bench checks on the patched copy, the
-lock and design checks of both ECO 2 configurations (whose benches are the
-lane's and ECO 1's, which run above), the lane flow through placement with the
-project's floorplan, scan and slice-column checks, the equivalence proof of the
-placed lane netlist, the top flow through placement with its floorplan check,
-and `signoff run --early` on each placed level. It ends with a line
-`N passed, N failed`.
+It runs the model tests, applies ECO 3's patches to a copy (`make eco3-sources`),
+runs `signoff run --only lock,design,bench,coverage,mutants` on release 1.3's
+lane and top configurations (`rast_lane_eco3`, `rast_top_eco3`), the lane flow
+through placement with the project's floorplan, scan and slice-column checks,
+the equivalence proof of the placed lane netlist, the top flow through
+placement with its floorplan check, and `signoff run --early` on each placed
+level. It ends with a line `N passed, N failed`.
 
-`make signoff` builds every level and ECO from the checkout to GDS and views,
-runs `signoff` on the lane, ECO 2's lane, ECO 2's top, ECO 1's top and the top,
-one at a time, recording their figures in `runs/signoff.csv`, and beside them
-writes and checks the hand-off views of releases 1.2, 1.0 and 1.1
-(`build/handoff/1.2`, `build/handoff`, `build/handoff/1.1`), runs the own checks
-on each release's final layouts with sign-off's parasitics, and compares the
-leakage of releases 1.1 and 1.2 (`make eco2-leakage`). Each step's log and
-times are in `build/signoff_schedule`. On 15 cores the two-stream run took 208
-minutes for release 1.2 (release 1.1's sequential run took 316). Other targets: `make check-lane`, `make views-lane`,
+`make signoff` builds release 1.3 from the checkout to GDS and views, through
+the stages of releases 1.0 to 1.2 and ECO 3, runs `signoff` on ECO 3's lane and
+top, one at a time, recording their figures in `runs/signoff.csv`, and beside
+them writes and checks release 1.3's hand-off views (`build/handoff/1.3`), runs
+the top bench's power-up case from 4,000 random starts and the own checks on
+the final layouts with sign-off's parasitics. Each step's log and times are in
+`build/signoff_schedule`. Other targets: `make check-lane`, `make views-lane`,
 `make gds-lane`, `make place-top check-top`, `make gds-top views-top`,
 `make buffers-top`, `make own-checks-bad`, `make handoff-checks`,
 `make handoff-checks-bad`, `make picture-final-lane`, `make picture-final-top`,
@@ -283,7 +313,10 @@ minutes for release 1.2 (release 1.1's sequential run took 316). Other targets: 
 `make eco1-final`, `make eco1-picture`, `make eco2-lane`, `make eco2-top`,
 `make eco2-own-checks`, `make eco2-handoff`, `make eco2-handoff-checks`,
 `make eco2-spread-lane`, `make eco2-spread-top`, `make eco2-leakage`,
-`make eco2-trace-swap`.
+`make eco2-trace-swap`, `make eco3-sources`, `make eco3-lane-cones`,
+`make eco3-lane`, `make eco3-top-cones`, `make eco3-top`, `make eco3-own-checks`,
+`make eco3-handoff`, `make eco3-handoff-checks`, `make eco3-power-up`,
+`make eco3-power-up-release12`.
 
 ## Tools
 
