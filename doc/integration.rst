@@ -84,7 +84,8 @@ Clocks and resets
      - 1.125 GHz in func, 100 MHz in shift
      - insertion delay at most 595 ps to every sink, skew 100 ps block-wide
    * - ``ring_clk``
-     - 250 MHz in func, 100 MHz in shift
+     - 250 MHz in func, 100 MHz in shift. In func mode its period must be
+       longer than the ``clk`` period and at most eight ``clk`` periods.
      - asynchronous to ``clk``, same insertion and skew limits
    * - ``rst_n``
      - low for at least 8 ``clk`` cycles and 3 ``ring_clk`` cycles, 12.0 ns at

@@ -613,7 +613,8 @@ then runs as follows.
 Each pass through the core side ends within four ``clk`` periods (3.56 ns),
 which is less than one ring period, so it always ends before the next ring edge.
 At the specified periods the handshake is therefore open for exactly five ring
-cycles, d + 2 to d + 6, at any phase of the two clocks. With other periods it
+cycles, d + 2 to d + 6, at any phase of the two clocks. With other periods
+within the limit on the clock ratio (integration notes, Clocks and resets) it
 is open for at most 2n + 3 ring cycles, where n is four ``clk`` periods divided
 by the ring period and rounded up.
 
@@ -643,10 +644,10 @@ A reset never keeps a handshake open longer.
        still rises at R, and the core side writes the register in reset or
        after it. If the core side is in reset for the whole request, the
        handshake is open in ring cycle d + 2 alone, so only a header in cycle
-       d + 1 finds it open. Otherwise it runs as without the reset and closes
-       by d + 6. Other writes are refused while the node sees the core in
-       reset, with busy clear unless they find such a handshake open, and
-       taken afterwards
+       d + 1 finds it open. Otherwise a header in cycle d + 1 finds it open,
+       and one in cycle d + 2 to d + 5 finds it open or closed. Other writes
+       are refused while the node sees the core in reset, with busy clear
+       unless they find such a handshake open, and taken afterwards
    * - ``ring_rst_n``
      - closed before a reset of the minimum length ends, so the first write
        that the ring takes after the reset is not refused for it
