@@ -298,3 +298,12 @@ clocks until a tree is built. Area is the placed standard-cell area.
      - n/a
      - 0
      - with sign-off's draw, 750 of 2,415 windows checked, all 8 that hold the ECO's cells
+   * - `release13-declare <2026-12-27-release13-declare.rst>`_
+     - both
+     - make signoff on 871b92d, release 1.3: both sign-offs, views, power-up starts and own checks passed in 101 minutes
+     - +10.2 lane, +9.3 top
+     - 0
+     - +9.8 and +9.7 (FF)
+     - 0
+     - 0
+     - figures and views equal to run release13's; release 1.3 declared at 871b92d
