@@ -23,7 +23,8 @@ hand-off checks of release 1.2 (run eco2 in runs/), and again by the release 1.2
 run (run release12). Rows W1 to W4 are covered by the sign-off runs of
 ``rast_lane_eco3`` and ``rast_top_eco3``, whose benches are the ECO's patched
 ones, and by the power-up runs from random start states (runs eco3 and
-release13). A row marked open names the run that is still to be made.
+release13, and again by the release 1.3 declaring run, release13-declare). A
+row marked open names the run that is still to be made.
 
 .. list-table::
    :header-rows: 1

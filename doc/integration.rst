@@ -495,8 +495,8 @@ even when the lane sees a core reset between its header and its data word, and
 at power-up the core acts on no power-up state of the ring nodes. The ports and
 pins, the outline, the power grid, the clock tree's cells, the scan chains and
 the minimum reset lengths are those of release 1.2. The figures of this section
-come from the release 1.3 run (``make signoff`` on a clean checkout, run
-release13).
+come from the release 1.3 declaring run (``make signoff`` on a clean checkout
+of the release commit, run release13-declare).
 
 .. list-table::
    :header-rows: 1

@@ -26,17 +26,17 @@ Release 1.3 is release 1.2 with ECO 3, which mends two faults of the ring's
 write handshake at reset on both levels: a lane write that the ring answers
 taken is now made when the lane sees a core reset between its header and its
 data word, and at power-up the core acts on no power-up state of the ring nodes
-(run [eco3](runs/2026-12-27-eco3.rst)). One uninterrupted `make signoff` on a clean clone of
-5a064bc, with an empty build folder and the locked limits and RTL beside it,
-built both levels through the earlier releases' stages, signed off ECO 3's lane
-and top (SIGNOFF PASS each), wrote and checked release 1.3's views and ran the
-power-up case from 4,000 random starts (none failed), in 100 minutes (run
-[release13](runs/2026-12-27-release13.rst)). Its last step, the own checks,
-failed on the utilization check alone, which read the ECO's patched
-resynthesis in place of the netlist that the lane's outline was derived from.
-Commit b573e03 gives it that netlist, and the own checks then passed on the
-run's build. Release 1.3 is therefore not yet declared: a one-piece
-`make signoff` of the final commit is still to be run.
+(run [eco3](runs/2026-12-27-eco3.rst)). Release 1.3 is commit 871b92d. One
+uninterrupted `make signoff` on a clean clone of it, with an empty build folder
+and the locked limits and RTL beside it, built both levels through the earlier
+releases' stages, signed off ECO 3's lane and top (SIGNOFF PASS each), wrote
+and checked release 1.3's views, ran the power-up case from 4,000 random starts
+(none failed) and passed every own check, in 101 minutes (run
+[release13-declare](runs/2026-12-27-release13-declare.rst)). Its figures and
+views equal those of the first release 1.3 run on 5a064bc (run
+[release13](runs/2026-12-27-release13.rst)), whose own checks had failed on
+the utilization check alone. The commits after 871b92d change documents and
+records only.
 
 Release 1.2 is commit 18f83fa, release 1.1 with ECO 2, which recovers leakage by
 moving cells of the lane and of the top's own logic to a higher threshold where
@@ -90,8 +90,8 @@ place of one gate), and moves no released cell.
 | Landing check | passes | | `make ci` on a fresh clone of a92e446: 11 passed, 0 failed, in 13.4 minutes | | `make ci` with an empty HOME on a fresh clone of b573e03: 9 passed, 0 failed, in 13.6 minutes (later commits change documents and records only) |
 
 The release 1.2 columns are those of the release 1.2 run (run release12), at
-commit 2db7989 and before. The release 1.3 columns are those of the release 1.3 run (run release13) on
-5a064bc, with the own checks re-run at b573e03 on its build.
+commit 2db7989 and before. The release 1.3 columns are those of the release
+1.3 declaring run (run release13-declare) on 871b92d.
 
 ### Closed
 
@@ -107,11 +107,11 @@ commit 2db7989 and before. The release 1.3 columns are those of the release 1.3 
 - SIGNOFF PASS at both levels, every own check passing, in one `make signoff`,
   for release 1.0 and again, with ECO 1 signed off and its own checks on
   sign-off's parasitics, for release 1.1, and for release 1.2, with all five
-  configurations in one run (at commit 2db7989). The release 1.1 run rebuilt
-  release 1.0's hand-off views byte for byte. For release 1.3, both
-  sign-offs, the views and their checks and the power-up starts passed in one
-  `make signoff` (run release13), and its own checks passed once the
-  utilization check read the outline's netlist (b573e03).
+  configurations in one run (at commit 2db7989), and for release 1.3 with
+  ECO 3's two configurations, its views and the power-up starts (run
+  release13-declare, commit 871b92d). The release 1.1 run rebuilt release
+  1.0's hand-off views byte for byte, and the release 1.3 declaring run
+  rebuilt the first release 1.3 run's.
 - Hand-off views of both levels (`make handoff`), each checked against its
   layout by the project's own scripts (`make handoff-checks`): the lane's
   Liberty within 2.0 ps and the top's within 8.75 ps of the timing runs, the
@@ -191,6 +191,11 @@ commit 2db7989 and before. The release 1.3 columns are those of the release 1.3 
   rule and lag, the last cycle of a release in flight, the records taken while
   the dispatcher is stopped, the throughput window, a tile's 543 cycles, and
   which clock may stop in func mode.
+- The ring's clock ratio in func mode is stated in the integration notes (the
+  `ring_clk` period longer than the `clk` period and at most eight `clk`
+  periods), and the handshake's cycles when a data word meets a core reset are
+  stated as a header in cycle d + 1 finds them open and one in d + 2 to d + 5
+  open or closed. The design is unchanged.
 - Release 1.2 declared at 18f83fa: its one-piece `make signoff` from a clean
   checkout passed every step in 208 minutes, within five hours, with the same
   figures as the step-by-step runs (run
@@ -200,11 +205,9 @@ commit 2db7989 and before. The release 1.3 columns are those of the release 1.3 
 
 ### Open
 
-- Release 1.3 is not declared. Its one-piece `make signoff` on 5a064bc passed
-  every step but the own checks' utilization check, which was given the wrong
-  netlist. At b573e03 the own checks pass on that run's build, but no
-  one-piece `make signoff` of b573e03 or later has been run (about 100
-  minutes).
+- The benches run the clocks at their rated periods only. The clock-ratio
+  limit and the handshake's cycles when a data word meets a core reset were
+  stated without a run of their own.
 - The top's DRC: on release 1.2's layout, sign-off's draw and eight `--seed`
   draws passed and checked 1,707 of its 2,415 windows, so 708 were never drawn
   (run eco2; window lists in `runs/rast_top_eco2_drc_windows.txt`). Release
