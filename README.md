@@ -87,7 +87,7 @@ place of one gate), and moves no released cell.
 | Scan shift through every chain | exact | 2,695, 2,694, 115 | 23,045 (three chains), 23,046, 1,025, 1,024 | 2,695, 2,694, 115 | 23,045 (three chains), 23,046, 1,025, 1,024 |
 | Four-state reset | no control output unknown | none, RTL and netlist | none, patched RTL and netlist | none, patched RTL and netlist | none, patched RTL and netlist, with `rst_n` released at 12.0 ns before `ring_rst_n` at 32.0 ns |
 | Hand-off views | checked against the layout | LEF byte for byte release 1.1's; Liberty within 2.11 ps (1,248 arcs a corner), netlist proved | LEF byte for byte release 1.1's; Liberty within 6.29 ps (1,380 arcs a corner), netlist proved equal to the patched RTL in two steps | LEF byte for byte release 1.2's; Liberty within 2.11 ps, netlist proved equal to the patched RTL | LEF byte for byte release 1.2's; Liberty within 6.29 ps, netlist proved equal to the patched RTL in two steps |
-| Landing check | passes | | `make ci` on a fresh clone of a92e446: 11 passed, 0 failed, in 13.4 minutes | | `make ci` with an empty HOME on a fresh clone of b573e03: 9 passed, 0 failed, in 13.6 minutes (later commits change documents and records only) |
+| Landing check | passes | | `make ci` on a fresh clone of a92e446: 11 passed, 0 failed, in 13.4 minutes | | `make ci` with an empty HOME on a fresh clone of c21a872: 9 passed, 0 failed, in 13.7 minutes (later commits change the README only) |
 
 The release 1.2 columns are those of the release 1.2 run (run release12), at
 commit 2db7989 and before. The release 1.3 columns are those of the release
